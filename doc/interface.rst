@@ -1,0 +1,188 @@
+=========================================
+Casiquiare-DEI interface specification
+=========================================
+
+.. sectnum::
+
+Ports of dei_top
+================
+
+The table lists the ports of the top level. Bus widths follow ``dei_pkg``.
+
+=================== ===== ======= ======= ===================================================
+Port                Dir   Width   Clock   Function
+=================== ===== ======= ======= ===================================================
+clk                 in    1               core clock, 740 ps
+rst_n               in    1       async   core reset, active low
+aclk                in    1               AXI4-Lite clock, clk divided by two
+aresetn             in    1       async   AXI4-Lite reset, active low
+vin_tdata           in    120     clk     six pixels
+vin_tvalid          in    1       clk
+vin_tready          out   1       clk
+vin_tlast           in    1       clk     last beat of a window
+vin_tuser           in    14      clk     window start, parity, tile number
+vout_tdata          out   80      clk     four pixels
+vout_tvalid         out   1       clk
+vout_tready         in    1       clk
+vout_tlast          out   1       clk     last beat of a tile
+vout_tuser          out   13      clk     tile start, tile number
+axil_awaddr         in    16      aclk
+axil_awvalid        in    1       aclk
+axil_awready        out   1       aclk
+axil_wdata          in    32      aclk
+axil_wstrb          in    4       aclk
+axil_wvalid         in    1       aclk
+axil_wready         out   1       aclk
+axil_bresp          out   2       aclk
+axil_bvalid         out   1       aclk
+axil_bready         in    1       aclk
+axil_araddr         in    16      aclk
+axil_arvalid        in    1       aclk
+axil_arready        out   1       aclk
+axil_rdata          out   32      aclk
+axil_rresp          out   2       aclk
+axil_rvalid         out   1       aclk
+axil_rready         in    1       aclk
+irq                 out   1       aclk    interrupt, active high
+scan_en             in    1               scan shift enable
+scan_mode           in    1               test mode
+scan_in             in    19              chain inputs
+scan_out            out   19              chain outputs
+=================== ===== ======= ======= ===================================================
+
+Video input
+===========
+
+A beat carries six pixels of one field line. Pixel n (0 to 5) lies in bits
+20n + 19 to 20n, with luma in the low ten bits and chroma in the high ten.
+Pixel n of beat b of a line is column 6b + n.
+
+A window is 420 beats: the previous, current and next field in that order,
+14 lines each, 10 beats a line. The first beat carries these fields in
+``vin_tuser``; on every other beat ``vin_tuser`` must be zero.
+
+======== ================================================================
+Bits     Field
+======== ================================================================
+0        start of window
+1        parity p: the current field's line l is window row 2l + p
+13 - 2   tile number, returned on ``vout_tuser``
+======== ================================================================
+
+``vin_tlast`` is set on beat 419 alone. The receiver frames windows by these
+two flags, never by count alone.
+
+* After a reset the receiver accepts and drops beats until a beat with
+  ``vin_tuser[0]``.
+* A beat with ``vin_tuser[0]`` inside a window drops that window and starts a
+  new one.
+* ``vin_tlast`` on a beat other than 419, or beat 419 without ``vin_tlast``,
+  drops the window, and the receiver drops beats until the next
+  ``vin_tuser[0]``.
+* A dropped window starts no tile, increments ``DROP_COUNT`` and sets
+  ``IRQ_STATUS.WINDOW_DROPPED``.
+
+``vin_tready`` is low while the core is in reset, and while the receiver
+waits for a start beat and no window buffer is free.
+
+Video output
+============
+
+A beat carries four pixels, pixel n in bits 20n + 19 to 20n with luma low and
+chroma high. A tile is 192 beats in raster order, 12 beats a row, beat b of
+row oy holding columns 4b to 4b + 3. ``vout_tuser[0]`` marks the first beat,
+``vout_tuser[12:1]`` carries the tile number on every beat of the tile, and
+``vout_tlast`` marks beat 191. Data and flags are held while ``vout_tvalid`` is
+high and ``vout_tready`` low.
+
+AXI4-Lite control
+=================
+
+The slave takes one write and one read at a time. A write completes when both
+its address and its data have arrived, in either order. Responses are OKAY
+(0) or SLVERR (2). A write with ``axil_wstrb`` other than all ones answers
+SLVERR and changes nothing.
+
+Register map
+------------
+
+The table lists the registers at their byte offsets. Unlisted offsets below
+0x1000 read zero and answer SLVERR.
+
+======== ============== ===== ============ ================================================
+Offset   Name           Type  Reset        Bits
+======== ============== ===== ============ ================================================
+0x0000   ID             RO    0x44454931   identification
+0x0004   CTRL           RW    0            0: ENABLE, the core takes new tiles
+0x0008   STATUS         RO    -            0: BUSY, a tile in flight; 1: CORE_RESET
+0x000C   IRQ_STATUS     W1C   0            0: TILE_DONE; 1: WINDOW_DROPPED
+0x0010   IRQ_ENABLE     RW    0            1 - 0: as IRQ_STATUS
+0x0014   TILE_COUNT     RO    0            15 - 0: tiles done since aresetn
+0x0018   DROP_COUNT     RO    0            15 - 0: windows dropped since aresetn
+0x001C   MOTION_TH      RW    24           9 - 0: fallback motion threshold
+0x0100   LAYER_CFG(L)   RW    0            at 0x0100 + 8L: 4 - 0 SHIFT, 8 RELU,
+                                           23 - 16 WEIGHT_BASE, 31 - 24 SCALE_BASE
+0x0104   LAYER_SAT4(L)  RW    0            at 0x0104 + 8L: 15 - 0 SAT4
+0x1000   WEIGHT0        WO    -            RAM0, word a at 0x1000 + 16a
+0x2000   WEIGHT1        WO    -            RAM1, word a at 0x2000 + 16a
+======== ============== ===== ============ ================================================
+
+Layers L are numbered E1 = 0, DN = 1, H1 = 2, D1 = 3 and HEAD = 4.
+
+A 128-bit memory word is written as four 32-bit lanes, lane q at offset 4q
+and bits 32q + 31 to 32q. Lanes 0 to 2 are held in a staging register, and
+the write of lane 3 writes the whole word. Reads of the memory windows return
+zero with OKAY.
+
+``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both
+set.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests meet on one register or
+resource.
+
+============================================= =====================================================
+Case                                          Outcome
+============================================= =====================================================
+Write of LAYER_CFG, LAYER_SAT4 or a weight    SLVERR and no effect, unless ENABLE is clear, BUSY is
+word                                          clear and the core is out of reset
+Write of CTRL or MOTION_TH while busy         accepted; the tile in flight keeps its copy
+Read of TILE_COUNT or IRQ_STATUS in the cycle the read returns the value before the event
+a tile ends
+W1C of TILE_DONE in the cycle a tile ends     the bit stays set and TILE_COUNT counts the tile
+Setting ENABLE while a tile is in flight      no effect on that tile
+A weight write pending when ENABLE is set     the core starts no tile until the write is done
+Read and write in the same cycle              the read returns the value before the write
+============================================= =====================================================
+
+Ports of dei_tile
+=================
+
+The tile's ports are timed against the cycle T in which an accumulation's
+last activation word is on ``act_data``. All are on ``clk``.
+
+=================== ===== ============== ========================================================
+Port                Dir   Width          Function and timing
+=================== ===== ============== ========================================================
+clk                 in    1              core clock
+rst_n               in    1              synchronous reset, active low
+wt_load             in    1              write ``wt_data`` into slot ``wt_slot``
+wt_slot             in    5              slot 0 to 17
+wt_data             in    64 COLUMNS     one weight a processing element, as a slot word
+ctl_slot            in    5              weight slot of the activation two cycles later
+ctl_first           in    1              that activation starts an accumulation
+ctl_last            in    1              that activation ends one (at T - 2)
+act_data            in    64             activation word, 8 signed lanes
+q_scale             in    16 COLUMNS     unsigned scale of each column, at T + 4
+q_shift             in    5              shift, at T + 4
+q_relu              in    1              ReLU, at T + 4
+q_sat4              in    COLUMNS        4-bit saturation of each column, at T + 4
+res_valid           out   1              a result, at T + 10
+res_data            out   8 COLUMNS      column j in bits 8j + 7 to 8j
+scan_en             in    1              scan shift enable
+scan_mode           in    1              test mode
+scan_in             in    2              chain inputs
+scan_out            out   2              chain outputs
+=================== ===== ============== ========================================================

@@ -1,0 +1,371 @@
+=====================================
+Casiquiare-DEI specification
+=====================================
+
+.. sectnum::
+
+Design
+======
+
+Casiquiare-DEI converts 1080i60 video to 1080p60 and reduces noise. It is one
+instance in a TV picture processor. The frame-store DMA delivers a window of
+60 x 28 pixels taken from three fields (previous, current and next, 14 lines
+each). The block builds an 8-channel INT8 feature map from the fields, runs a
+two-scale U-Net over it on eight array tiles, and blends the network's luma
+residual into a motion-adaptive fallback. The 48 x 16 output tile at the
+centre of the window leaves on an 80-bit AXI4-Stream. Weights, scales and the
+layer table are loaded over AXI4-Lite.
+
+The block is built in two levels. ``dei_tile`` is the hardened array tile and
+is placed eight times. ``dei_top`` holds the 30 SRAMs, the eight band feeders,
+the sequencer, the feature and fallback units and the interfaces. Ports and
+registers are given in the Casiquiare-DEI interface specification.
+
+The sizing parameter is ``COLUMNS`` in ``dei_pkg``, the number of output
+channels that a tile computes in parallel. It is 4.
+
+Window geometry
+===============
+
+A window has 28 rows (R = 0 to 27) and 60 columns (C = 0 to 59). The current
+field holds the rows of one parity p, and the previous and next fields hold
+the rows of the other parity. Parity p is carried in ``vin_tuser`` on the
+first beat of the window.
+
+The table below maps field lines to window rows.
+
+=============== ========================= ==============================
+Field           Line l (0 to 13) lies at  Values
+=============== ========================= ==============================
+previous (f=0)  R = 2l + (1 - p)          Yp, Cp
+current (f=1)   R = 2l + p                Yc, Cc
+next (f=2)      R = 2l + (1 - p)          Yn, Cn
+=============== ========================= ==============================
+
+A row R is original when (R mod 2) = p and interpolated otherwise. Every value
+is an unsigned 10-bit code. Chroma is 4:2:2, so C alternates between Cb (even
+columns) and Cr (odd columns).
+
+The network works on two domains. The full-resolution domain is 56 x 24
+pixels (r = 0 to 23, c = 0 to 55) at window row R = r + 2 and column
+C = c + 2. The half-resolution domain is 28 x 12 pixels. The output tile is
+48 x 16 pixels (oy = 0 to 15, ox = 0 to 47) at R = oy + 6 and C = ox + 6, which
+is full-resolution pixel (oy + 4, ox + 4).
+
+Fallback
+========
+
+The fallback gives a luma value FY and a chroma value FC at every window pixel
+with 1 <= R <= 26 and 1 <= C <= 58.
+
+On an original row, FY = Yc(R, C) and FC = Cc(R, C).
+
+On an interpolated row the motion is m = \|Yp(R, C) - Yn(R, C)\|, and the
+threshold TH is the ``MOTION_TH`` register, copied at tile start.
+
+* Static (m <= TH): the fields are woven. FY = (Yp + Yn + 1) >> 1 and
+  FC = (Cp + Cn + 1) >> 1.
+* Moving (m > TH): the luma is interpolated along the best of three edge
+  directions. For d in {-1, 0, +1}, a(d) = Yc(R - 1, C + d),
+  b(d) = Yc(R + 1, C - d) and e(d) = \|a(d) - b(d)\|. The direction d* is 0
+  if e(0) <= e(-1) and e(0) <= e(+1), else -1 if e(-1) <= e(+1), else +1.
+  FY = (a(d*) + b(d*) + 1) >> 1. Chroma is interpolated vertically,
+  FC = (Cc(R - 1, C) + Cc(R + 1, C) + 1) >> 1, because the neighbouring columns
+  carry the other chroma component.
+
+Feature map F0
+==============
+
+F0 has eight signed INT8 channels at every full-resolution pixel (r, c), at
+window pixel R = r + 2, C = c + 2. The weave value is WY = Yc on an original
+row and (Yp + Yn + 1) >> 1 on an interpolated row. clamp8(x) limits x to
+-128 to 127, and >>> is an arithmetic shift.
+
+The table below defines the channels. On an original row the entries of the
+last column apply.
+
+======= ============================================ ==========
+Channel Interpolated row                             Original
+======= ============================================ ==========
+0       (FY >> 2) - 128                              same
+1       (WY >> 2) - 128                              same
+2       min(m >> 1, 127)                             0
+3       -64                                          64
+4       clamp8((Yc(R-1, C) - Yc(R+1, C)) >>> 2)      0
+5       (FC >> 2) - 128                              same
+6       clamp8((Yn - Yp) >>> 2)                      0
+7       32 d* when m > TH, else 0                    0
+======= ============================================ ==========
+
+An activation word holds the eight channels of one pixel, channel n in bits
+8n + 7 to 8n.
+
+Network
+=======
+
+Layers
+------
+
+The network has five layers on the array. The table gives each layer's input,
+output and loop sizes: taps T, input groups G of eight lanes, output passes P
+of ``COLUMNS`` channels, and the accumulation length L = T x G (within one
+pass).
+
+======= ================================== ========= ======== == == == ==
+Layer   Operation                          Map out   Channels T  G  P  L
+======= ================================== ========= ======== == == == ==
+E1      3x3 convolution of F0, ReLU        56 x 24   8 to 4   9  1  1  9
+DN      2x2 convolution, stride 2, ReLU    28 x 12   4 to 16  2  1  4  2
+H1      3x3 convolution of DN, ReLU        28 x 12   16 to 8  9  2  2  18
+D1      1x1 of upsampled H1 and E1, ReLU   48 x 16   12 to 8  1  2  2  2
+HEAD    1x1 convolution to r and w         48 x 16   8 to 2   1  1  1  1
+======= ================================== ========= ======== == == == ==
+
+Each layer computes, for every output pixel and output channel o, an exact
+32-bit sum of products of signed 8-bit weights and signed 8-bit activations,
+and then requantizes it (section 6.3). Activations outside a layer's domain
+read as zero.
+
+* E1(r, c, o) sums W[o][g=0][t][i] x F0(r + dy, c + dx, i) over the taps
+  t = 3(dy + 1) + (dx + 1), dy and dx in {-1, 0, +1}, and lanes i = 0 to 7.
+* DN(y, x, o) sums W[o][0][t][i] x E1(2y + t, 2x + (i >> 2), i mod 4) over
+  t in {0, 1} and i = 0 to 7. The lanes hold channels 0 to 3 of two
+  neighbouring pixels, as E1 stores them.
+* H1(y, x, o) sums W[o][g][t][i] x DN(y + dy, x + dx, 8g + i) over g in
+  {0, 1}, the nine taps and i = 0 to 7.
+* D1(oy, ox, o) sums W[o][0][0][i] x H1((oy + 4) >> 1, (ox + 4) >> 1, i) over
+  i = 0 to 7, and W[o][1][0][i] x E1(oy + 4, ox + 4, i) over i = 0 to 3. Lanes
+  4 to 7 of group 1 carry zero.
+* HEAD(oy, ox, o) sums W[o][0][0][i] x D1(oy, ox, i) over i = 0 to 7. Channel
+  0 is the residual r and channel 1 is the weight w.
+
+Weights and scales
+------------------
+
+Weights and scales lie in two 256 x 128 memories, RAM0 and RAM1. A slot word
+is the 256-bit concatenation {RAM1[a], RAM0[a]}, and holds one weight for
+every processing element: the weight of lane i in array column j is bits
+8(8j + i) + 7 to 8(8j + i). RAM0 thus holds columns 0 and 1, and RAM1
+columns 2 and 3.
+
+Within a layer, slot m = (pass x G + g) x T + t lies at address
+WEIGHT_BASE + m. Column j of pass p computes output channel
+o = p x ``COLUMNS`` + j. Columns whose channel is beyond the layer's output
+channels compute values that are discarded.
+
+The scale of output channel o is bits 16(o mod 8) + 15 to 16(o mod 8) of
+RAM0[SCALE_BASE] for o < 8, and of RAM1[SCALE_BASE] for o >= 8. WEIGHT_BASE,
+SCALE_BASE, SHIFT, RELU and SAT4 come from the layer table.
+
+Requantization
+--------------
+
+A sum s (signed, 32 bits) of output channel o becomes an 8-bit result in
+these steps, with the unsigned 16-bit scale k of the channel and the layer's
+shift n (0 to 31):
+
+1. v = s x k, exact.
+2. If n > 0, v = (v + 2^(n - 1)) >>> n, which rounds half up.
+3. If RELU is set and v < 0, v = 0.
+4. If bit o of SAT4 is set, v is limited to 0 to 15, else to -128 to 127.
+
+HEAD's channel 1 (w) is the channel that SAT4 marks.
+
+Blend
+-----
+
+At output pixel (oy, ox), with the fallback at R = oy + 6, C = ox + 6, the
+output luma is Y = clamp(FY + ((4 w r + 8) >>> 4), 0, 1023), and the output
+chroma is FC.
+
+Bank layout and schedule
+========================
+
+Bands
+-----
+
+Each of the eight bands k = 0 to 7 has one activation bank in set A, one in
+set B (256 x 64 each) and one skip bank in set S (128 x 64), and feeds array
+tile k. The rows of each map are dealt to bands as the table shows.
+
+=============== =================================== ===================
+Map             Row                                 Band
+=============== =================================== ===================
+full resolution r = 0 to 23                         floor(r / 3)
+half resolution y = 0 to 11                         floor(2y / 3)
+output          oy = 0 to 15                        floor(oy / 2)
+=============== =================================== ===================
+
+A band's local row index j counts its own rows of that map from 0 in
+ascending order. Bands 0, 2, 4 and 6 hold two half-resolution rows, and the
+odd bands one.
+
+Word addresses
+--------------
+
+The table gives where each map lies in its band's bank.
+
+======== ====== ===================================== =================================
+Map      Set    Address                               Word
+======== ====== ===================================== =================================
+F0       A      56 j + c                              8 channels of pixel (r, c)
+E1       B, S   28 j + (c >> 1)                       channels 0 to 3 of pixel c (even)
+                                                      in lanes 0 to 3, of c + 1 in 4 to 7
+DN       A      2 (28 j + x) + h                      channels 8h to 8h + 7
+H1       B      28 j + x                              8 channels
+D1       A      48 j + ox                             8 channels
+HEAD     S      96 + 12 j + (ox >> 2)                 pixel ox mod 4 = n in bits 16n +
+                                                      15 to 16n: r in 7 to 0, w in 11 to
+                                                      8, zero in 15 to 12
+======== ====== ===================================== =================================
+
+Schedule
+--------
+
+All feeders run one schedule in lockstep, one activation read a cycle. In any
+cycle a feeder reads one bank of the layer's input sets among bands k - 1, k
+and k + 1, or nothing, and no two feeders read the same bank. The loops of
+each layer are given from outer to inner. Each innermost run of L cycles is
+one accumulation, so the tile clears its accumulators on the first read and
+requantizes on the last.
+
+======= ========================================================== ========
+Layer   Loops (outer to inner)                                     Cycles
+======= ========================================================== ========
+E1      j (3), c (56), t (9)                                       1,512
+DN      j (2), x (28), pass (4), t (2)                             448
+H1      pass (2), j (2), x (28), g (2), dx (3), dy (3)             2,016
+D1      j (2), ox (48), pass (2), g (2)                            384
+HEAD    j (2), ox (48)                                             96
+======= ========================================================== ========
+
+The following exceptions keep one read per bank per cycle.
+
+* DN: odd bands hold one half-resolution row and idle while the even bands
+  compute their second row (j = 1).
+* H1: the weights of pass 1 are loaded after pass 0 ends. In step j = 0 the
+  even bands compute their first row and bands 1 and 5 their only row, while
+  bands 3 and 7 idle. In step j = 1 the even bands compute their second row
+  and bands 3 and 7 their only row, while bands 1 and 5 idle. The row taps dy
+  are read in the order -1, 0, +1, except in bands 2 and 6, which read
+  0, +1, -1 in step j = 0 and +1, -1, 0 in step j = 1. Reading in natural
+  order in every band puts four reads on bank 2 (and bank 6) in three cycles.
+* D1: odd bands take group 0 (upsampled H1, from set B) first and group 1
+  (E1, from set S) second, and even bands the reverse. In plain order bands
+  1 and 2 read bank B2 in the same cycle.
+
+The bank schedule of every cycle is checked by the reference model, and the
+RTL asserts one access per bank per cycle.
+
+Results
+-------
+
+Results are written to the band's own bank of the output set. The macros have
+no write mask, so a word is written whole. E1 pairs two pixels and DN and D1
+collect the passes of a pixel in a hold register before one write. HEAD
+collects four pixels before one write. H1 writes channels 0 to 3 with zeros in
+lanes 4 to 7 in pass 0, and in pass 1 reads the word back from its own output
+bank and merges channels 4 to 7 before the write.
+
+Tile sequence
+=============
+
+A tile passes through these steps.
+
+1. The video input receiver fills a free window buffer and marks it full.
+2. The sequencer starts a tile when a buffer is full, ``CTRL.ENABLE`` is set,
+   no weight write is pending and set A is free. It copies the layer table,
+   ``MOTION_TH``, the parity and the tile number.
+3. The feature unit writes F0 to set A, up to four bands a cycle.
+4. E1 starts once the output unit has released set S. E1, DN, H1, D1 and HEAD
+   follow, each after the previous layer's last write and its own weight
+   load (one slot word a cycle).
+5. After HEAD the output unit reads r and w from set S and the fallback from
+   the window buffer, and sends 192 beats. Meanwhile the next tile may start
+   at step 2.
+6. When the last beat has been accepted, set S and the window buffer are
+   released and the tile is counted as done.
+
+The sustained rate is at most 7,500 cycles a tile (15 ms for the 2,700 tiles
+of a 1080p frame at 1.35 GHz). The estimate is about 5,030 cycles.
+
+Pipeline and latency
+====================
+
+Latency counts from the first activation read of a result to the write of that
+result, and is at most 32 cycles. The pipeline from the last read to the write
+takes exactly 14 cycles, so H1, whose accumulation is 18 reads long, takes 31.
+
+The table lists the stages after the last read (cycle 0 is the cycle in which
+the macro reads).
+
+====== =================================================== =======
+Cycle  Stage                                               Place
+====== =================================================== =======
+0      macro read, address from the wrapper's register     feeder
+1      read data registered next to the macro              feeder
+2      halo and padding select, registered                 feeder
+3      tile input register, weight slot selected           tile
+4 - 6  8 x 8 multiply and column sum                       tile
+7      accumulate (one-cycle loop)                         tile
+8 - 10 requantizer capture and 32 x 16 scale multiply      tile
+11     shift, round, saturate and ReLU                     tile
+12     tile output register                                tile
+13     merge, registered as the wrapper's write inputs     feeder
+14     macro write                                         feeder
+====== =================================================== =======
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+``clk`` (740 ps) drives everything but the AXI4-Lite slave. ``aclk``
+(1,480 ps) is the SoC's divide-by-two of ``clk`` and its rising edges
+coincide with every other rising edge of ``clk``. Crossings between the two
+are synchronous.
+
+* A ``clk`` event reaches ``aclk`` as a toggle, never as a one-cycle pulse.
+* An ``aclk`` request reaches ``clk`` as a toggle, taken once.
+* Each toggle crossing compares the sender's toggle with a copy in the
+  receiver. While either side is in reset, the copy follows the toggle and no
+  event is raised, so a reset on one side alone creates no event.
+
+A root clock gate stops ``clk`` to the tiles, feeders, sequencer, weight path,
+feature unit, fallback unit and the A, B, S and weight memories. Its enable is
+set while a window is full or a tile is in flight (until the output unit has
+released set S and the window), while a weight, scale or layer-table write is
+pending, and while the core's synchronized reset is asserted and for 4 cycles
+after it ends. The enable flip-flop sits beside the gate, is clocked from the
+root, and takes its next state a cycle early. The video input receiver, the
+window buffers, the output unit and the control unit stay clocked. Each tile
+gates the clock of each weight slot by its load enable.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each is
+asynchronous at the pin and synchronized in a wrapper, and the logic uses the
+synchronized reset synchronously.
+
+* ``rst_n`` alone stops the core. The tile in flight is dropped, the window
+  buffers are emptied, ``vin_tready`` and ``vout_tvalid`` are low, and the
+  receiver drops beats after the reset until a beat with ``vin_tuser[0]``. The
+  AXI4-Lite slave stays up and reports ``STATUS.CORE_RESET``. A tile dropped
+  by ``rst_n`` leaves ``vout`` without its last beat, and the next tile starts
+  with ``vout_tuser[0]``. The weight memories keep their contents.
+* ``aresetn`` alone resets the register file and the AXI4-Lite slave. The core
+  finishes the tile in flight with the configuration that it copied at tile
+  start, and then takes no new tile until ``CTRL.ENABLE`` is set. Events that
+  occur while ``aclk`` is in reset are not counted.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Modes
+-----
+
+The block has a functional mode (func) and a scan shift mode (shift), with
+full scan. In shift the tester drives ``clk`` and ``aclk`` at 100 MHz.
+``scan_mode`` holds the resets inactive and the clock gates open, and
+``scan_en`` selects shift. Chains are kept per clock domain.

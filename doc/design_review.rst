@@ -1,0 +1,141 @@
+=====================================
+Casiquiare-DEI design review
+=====================================
+
+.. sectnum::
+
+Findings
+========
+
+The architecture was reviewed before design work by working concrete cases
+through it: ordinary operation, limits and mode changes, and the budgets. A
+second review of the plan added four cases (S1 to S4). The table gives each
+failing case, its severity, the fix that the specification now carries, and
+the test or run that covers it. Bench runs are named by their plusargs
+(``test=workload`` and so on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - In plain lockstep, D1's bands 1 and 2 read bank B2 in the same cycle
+       for all 192 cycles of a group (bands 4 and 5 on B4 alike).
+     - serious
+     - Odd bands take the upsampled group first and even bands the skip
+       group first.
+     - Bank-schedule check of the reference model for every layer; RTL
+       assertion of one request per bank per cycle in every bench run.
+   * - R2
+     - The macros have no write mask, so H1's second pass erases the first
+       pass's channels of the same word; the kit's models OR writes and hide
+       it.
+     - serious
+     - Hold registers for DN, D1, E1 and HEAD; read-modify-write for H1's
+       second pass; the project's macro models replace the word.
+     - ``test=workload`` against the model, with the project's models.
+   * - R3
+     - With an 18-cycle pipeline after the last read, H1's result is written
+       35 cycles after its first read.
+     - serious
+     - Latency counts from the first read; 14 cycles from the last read to
+       the write, 31 for H1.
+     - RTL assertions of 14 cycles after the last read and at most 32 after
+       the first, in every bench run.
+   * - R4
+     - HEAD saturated w to INT8, so a requantized w of 20 became 4 after
+       truncation (Y = 600 in place of 875).
+     - serious
+     - A per-channel 4-bit saturation (SAT4), set for w.
+     - ``test=extremes`` (w above 15 and below 0).
+   * - R5
+     - Weight writes are accepted only while idle, when the root gate has
+       stopped the weight path's clock, so they were lost.
+     - serious
+     - The gate enable includes a pending weight, scale or layer-table
+       write.
+     - ``test=axil`` (weight load with the gate off, then a tile).
+   * - R6
+     - During ``rst_n`` the gate was off, so the gated logic never saw its
+       synchronous reset.
+     - serious
+     - The gate is held open during the core reset and 4 cycles after it.
+     - Gate-level simulation from random starts; the four-state simulation.
+   * - R7
+     - A one-cycle ``clk`` pulse is missed by ``aclk`` on one phase in two,
+       and an ``aclk`` strobe is counted twice by ``clk``.
+     - serious
+     - Events cross as toggles, taken once.
+     - ``test=phase``.
+   * - R8
+     - After ``rst_n`` at beat 200 a count-framed receiver joins two halves
+       of different windows and stays shifted.
+     - serious
+     - Framing by ``tuser`` and ``tlast``, dropping beats until a start beat,
+       dropping malformed windows with a sticky status bit.
+     - ``test=reset_core``, ``test=malformed``.
+   * - R9
+     - An enable flip-flop on a balanced leaf gives about -106 ps of gating
+       slack at the root gate.
+     - serious
+     - The enable flip-flop sits beside the gate on the root clock, with its
+       next state computed a cycle early.
+     - Sign-off gating slack at both corners; the insertion script.
+   * - R10
+     - At about 2.5 W/mm2 the top needs about 2.0% of drop, over a 2% share.
+     - serious
+     - 2.5% at the top and 0.5% in the tile, feed points under each pad,
+       M8 and M9 widened over the west column and the stripes.
+     - Sign-off ``ir`` check at both levels.
+   * - R11
+     - A 104 x 69 um tile at 70% leaves too little area for its scan flops.
+     - minor
+     - About 112 x 75 um, redone from the first synthesis.
+     - First placement's utilization at both levels.
+   * - R12
+     - 1,344 F0 words written one band at a time take at least 1,344
+       cycles.
+     - minor
+     - The feature unit writes up to four bands a cycle.
+     - ``FIGURE tile_cycles`` of ``test=workload``.
+   * - R13
+     - Reading S once a pixel takes 768 reads for 192 beats.
+     - minor
+     - HEAD packs four pixels' r and w in one S word.
+     - ``FIGURE tile_cycles`` of ``test=workload``.
+   * - S1
+     - Nothing at the port tells the block the parity of the current field,
+       so every second frame is woven one row off.
+     - serious
+     - ``vin_tuser[1]`` carries the parity on the first beat, stored with
+       the window and used by the feature unit and the fallback.
+     - ``test=parity`` (two windows, opposite parity).
+   * - S2
+     - A reset of one clock domain alone flips a toggle on one side only,
+       so the other side sees a false event after an odd number of events.
+     - serious
+     - While either side is in reset the receiver's copy follows the toggle
+       and raises no event.
+     - ``test=toggle_reset`` (each reset after odd and even counts).
+   * - S3
+     - A dropped window or tile leaves the scaler counting tiles, so every
+       later tile lands 48 pixels off.
+     - serious
+     - ``vin_tuser[13:2]`` carries a tile number that returns on
+       ``vout_tuser[12:1]``.
+     - ``test=malformed`` and ``test=reset_core`` check the numbers of the
+       tiles that follow.
+   * - S4
+     - In H1 with natural row-tap order, bank 2 gets four reads in three
+       cycles (bands 1, 2 and 3), and opposite group order does not help.
+     - serious
+     - Bands 1 and 5 run with the even bands' first row and bands 3 and 7
+       with their second, and bands 2 and 6 read their row taps in a
+       rotated order.
+     - Bank-schedule check of the reference model; RTL assertion of one
+       request per bank per cycle.

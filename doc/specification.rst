@@ -135,7 +135,9 @@ read as zero.
   {0, 1}, the nine taps and i = 0 to 7.
 * D1(oy, ox, o) sums W[o][0][0][i] x H1((oy + 4) >> 1, (ox + 4) >> 1, i) over
   i = 0 to 7, and W[o][1][0][i] x E1(oy + 4, ox + 4, i) over i = 0 to 3. Lanes
-  4 to 7 of group 1 carry zero.
+  4 to 7 of group 1 carry zero. Because E1 stores two pixels a word, the
+  feeder moves the channels of an odd column (ox + 4 odd) from lanes 4 to 7
+  into lanes 0 to 3.
 * HEAD(oy, ox, o) sums W[o][0][0][i] x D1(oy, ox, i) over i = 0 to 7. Channel
   0 is the residual r and channel 1 is the weight w.
 
@@ -249,7 +251,10 @@ The following exceptions keep one read per bank per cycle.
   and bands 3 and 7 their only row, while bands 1 and 5 idle. The row taps dy
   are read in the order -1, 0, +1, except in bands 2 and 6, which read
   0, +1, -1 in step j = 0 and +1, -1, 0 in step j = 1. Reading in natural
-  order in every band puts four reads on bank 2 (and bank 6) in three cycles.
+  order in every band puts two reads on bank 2 (and bank 6) in one cycle:
+  bands 1 and 2 at dy = +1 in step j = 0, and bands 2 and 3 at dy = -1 in
+  step j = 1. With every band on its first row at once, bank 2 would take
+  four reads in three cycles.
 * D1: odd bands take group 0 (upsampled H1, from set B) first and group 1
   (E1, from set S) second, and even bands the reverse. In plain order bands
   1 and 2 read bank B2 in the same cycle.

@@ -106,8 +106,9 @@ SLVERR and changes nothing.
 Register map
 ------------
 
-The table lists the registers at their byte offsets. Unlisted offsets below
-0x1000 read zero and answer SLVERR.
+The table lists the registers at their byte offsets. Unlisted and unaligned
+offsets, and offsets from 0x3000 up, read zero and answer SLVERR. A write to a
+read-only register answers OKAY and changes nothing.
 
 ======== ============== ===== ============ ================================================
 Offset   Name           Type  Reset        Bits
@@ -132,7 +133,10 @@ Layers L are numbered E1 = 0, DN = 1, H1 = 2, D1 = 3 and HEAD = 4.
 A 128-bit memory word is written as four 32-bit lanes, lane q at offset 4q
 and bits 32q + 31 to 32q. Lanes 0 to 2 are held in a staging register, and
 the write of lane 3 writes the whole word. Reads of the memory windows return
-zero with OKAY.
+zero with OKAY. A word write that arrives while the previous word still waits
+for the core is held, and its response follows once the core has taken the
+previous word. A core reset drops a word that the core has not yet taken,
+although its write has already answered OKAY.
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both
 set.

@@ -334,8 +334,16 @@ are synchronous.
 * A ``clk`` event reaches ``aclk`` as a toggle, never as a one-cycle pulse.
 * An ``aclk`` request reaches ``clk`` as a toggle, taken once.
 * Each toggle crossing compares the sender's toggle with a copy in the
-  receiver. While either side is in reset, the copy follows the toggle and no
-  event is raised, so a reset on one side alone creates no event.
+  receiver. While either side is in reset, and until the sender's reset has
+  been released for one full receiver cycle, the copy follows the toggle and
+  no event is raised, so a reset on one side alone creates no event. Events in
+  the first ``clk`` cycle after a core reset are therefore not counted; no
+  event can occur that early.
+* Window drops can occur in two consecutive ``clk`` cycles, so they cross as
+  a 2-bit count rather than a single toggle.
+* The core reset is stretched by one ``clk`` stage after its synchronizer, so
+  the gated logic, whose clock opens a cycle after the reset asserts, sees at
+  least one reset edge.
 
 A root clock gate stops ``clk`` to the tiles, feeders, sequencer, weight path,
 feature unit, fallback unit and the A, B, S and weight memories. Its enable is

@@ -22,7 +22,25 @@ the sequencer, the feature and fallback units and the interfaces. Ports and
 registers are given in the Casiquiare-DEI interface specification.
 
 The sizing parameter is ``COLUMNS`` in ``dei_pkg``, the number of output
-channels that a tile computes in parallel. It is 4.
+channels that a tile computes in parallel. It is 4. The first synthesis of the
+tile at the slow corner gave the counts below (registers kept, before scan,
+clock tree and buffering).
+
+======= ======== ========= ===========
+COLUMNS Cells    Registers Area (um2)
+======= ======== ========= ===========
+2       11,887   3,677     2,028.8
+3       17,547   5,499     3,034.5
+4       23,453   7,321     4,038.2
+5       29,080   9,143     5,023.7
+======= ======== ========= ===========
+
+COLUMNS = 5 comes nearest the planned 34,000 cells a tile but is not used. Its
+slot word of 320 bits is wider than the two weight memories' 256 bits, and it
+saves no cycle, because the output channel counts of the layers (4, 16, 8, 8
+and 2) need as many passes of five columns as of four. The tile is therefore
+about 23,500 cells, not 34,000, and the planned sizes in the floorplan are
+taken from this count.
 
 Window geometry
 ===============
@@ -311,14 +329,25 @@ Cycle  Stage                                               Place
 1      read data registered next to the macro              feeder
 2      halo and padding select, registered                 feeder
 3      tile input register, weight slot selected           tile
-4 - 6  8 x 8 multiply and column sum                       tile
-7      accumulate (one-cycle loop)                         tile
-8 - 10 requantizer capture and 32 x 16 scale multiply      tile
-11     shift, round, saturate and ReLU                     tile
+4      eight 8 x 8 products                                tile
+5      column sum                                          tile
+6      column sum held (spare stage)                       tile
+7      accumulate (one-cycle loop) and requantizer capture tile
+8      four 16 x 8 partial products of the scale multiply  tile
+9      partial products summed                             tile
+10     shift and clamp to 10 bits                          tile
+11     round half up, ReLU and saturate                    tile
 12     tile output register                                tile
 13     merge, registered as the wrapper's write inputs     feeder
 14     macro write                                         feeder
 ====== =================================================== =======
+
+The tile's ports follow from this table. A slot word on the tile's weight
+port in cycle c is used by activations from cycle c + 2 on. The slot of every
+activation of an accumulation is below 18, and slots 18 to 31 select zero
+weights. A result is dropped when the tile's reset is asserted in any cycle
+from two cycles before its last activation to the cycle before its result
+leaves.
 
 Clocks, resets and modes
 ========================

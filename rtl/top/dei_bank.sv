@@ -1,0 +1,120 @@
+// ============================================================================
+// dei_bank.sv
+// Banks A, B and S of one band with their ports
+// ============================================================================
+
+module dei_bank
+  import dei_pkg::*;
+  import dei_engine_pkg::*;
+(
+  input  logic              gclk,
+  input  logic              core_rst_n,
+
+  // Feature unit, set A
+  input  logic              f0_window,
+  input  logic              f0_we,
+  input  logic [7:0]        f0_addr,
+  input  logic [ACT_W-1:0]  f0_data,
+
+  // Output unit, set S
+  input  logic              out_re,
+  input  logic [6:0]        out_addr,
+
+  // Reads of feeders BAND-1, BAND and BAND+1, one-hot
+  input  logic [2:0]        rd_a,
+  input  logic [2:0]        rd_b,
+  input  logic [2:0]        rd_s,
+  input  logic [7:0]        rd_addr [3],
+
+  // Own feeder's write-back and merge read
+  input  logic              wr_a,
+  input  logic              wr_b,
+  input  logic              wr_s,
+  input  logic              mr_b,
+  input  logic [7:0]        wr_addr,
+  input  logic [ACT_W-1:0]  wr_data,
+
+  // Read data, three cycles after the port
+  output logic [ACT_W-1:0]  rdata_a,
+  output logic [ACT_W-1:0]  rdata_b,
+  output logic [ACT_W-1:0]  rdata_s
+);
+
+  logic             f0_req;
+  logic             a_ce;
+  logic             a_we;
+  logic [7:0]       a_addr;
+  logic [ACT_W-1:0] a_wdata;
+  logic             b_ce;
+  logic [7:0]       b_addr;
+  logic             s_ce;
+  logic [6:0]       s_addr;
+
+  assign f0_req = f0_window && f0_we;
+
+  // ==========================================================================
+  // Port muxes
+  // ==========================================================================
+
+  always_comb begin
+    a_addr = f0_addr & {8{f0_req}};
+    b_addr = wr_addr & {8{wr_b || mr_b}};
+    s_addr = out_addr & {7{out_re}};
+    a_addr |= wr_addr & {8{wr_a}};
+    s_addr |= wr_addr[6:0] & {7{wr_s}};
+    for (int i = 0; i < 3; i++) begin
+      a_addr |= rd_addr[i] & {8{rd_a[i]}};
+      b_addr |= rd_addr[i] & {8{rd_b[i]}};
+      s_addr |= rd_addr[i][6:0] & {7{rd_s[i]}};
+    end
+  end
+
+  assign a_ce    = f0_req || wr_a || (rd_a != 3'd0);
+  assign a_we    = f0_req || wr_a;
+  assign a_wdata = f0_window ? f0_data : wr_data;
+  assign b_ce    = wr_b || mr_b || (rd_b != 3'd0);
+  assign s_ce    = out_re || wr_s || (rd_s != 3'd0);
+
+  // ==========================================================================
+  // Macros
+  // ==========================================================================
+
+  dei_sram_256x64 u_bank_a (
+    .clk   (gclk),
+    .ce    (a_ce),
+    .we    (a_we),
+    .addr  (a_addr),
+    .wdata (a_wdata),
+    .rdata (rdata_a)
+  );
+
+  dei_sram_256x64 u_bank_b (
+    .clk   (gclk),
+    .ce    (b_ce),
+    .we    (wr_b),
+    .addr  (b_addr),
+    .wdata (wr_data),
+    .rdata (rdata_b)
+  );
+
+  dei_sram_128x64 u_bank_s (
+    .clk   (gclk),
+    .ce    (s_ce),
+    .we    (wr_s),
+    .addr  (s_addr),
+    .wdata (wr_data),
+    .rdata (rdata_s)
+  );
+
+  // ==========================================================================
+  // One access per bank and cycle (design review R1)
+  // ==========================================================================
+
+  a_one_access: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1)
+    $onehot0({f0_req, wr_a, rd_a}));
+  b_one_access: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1)
+    $onehot0({mr_b, wr_b, rd_b}));
+  s_one_access: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1)
+    $onehot0({out_re, wr_s, rd_s}));
+
+endmodule

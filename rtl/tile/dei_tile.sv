@@ -189,23 +189,23 @@ module dei_tile
   // ==========================================================================
 
   weight_slot_range: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     wt_load |-> (wt_slot < SLOT_W'(SLOTS))
   );
 
   control_slot_range: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     (ctl_first || ctl_last) |-> (ctl_slot < SLOT_W'(SLOTS))
   );
 
   control_known: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !$isunknown({wt_load, ctl_first, ctl_last})
   );
 
   // acc_capture is high in T+4, the cycle of the requantization settings
   settings_known: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     acc_capture[0] |-> !$isunknown({q_scale, q_shift, q_relu, q_sat4})
   );
 

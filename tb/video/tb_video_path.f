@@ -1,0 +1,3 @@
+-F rtl_video.f
+dei_video_ref_pkg.sv
+tb_video_path.sv

@@ -1,0 +1,2 @@
+-F rtl_video.f
+tb_vin_framing.sv

@@ -50,6 +50,17 @@ scan_in             in    19              chain inputs
 scan_out            out   19              chain outputs
 =================== ===== ======= ======= ===================================================
 
+The scan chains are assigned as the table shows. In shift mode ``clk`` and
+``aclk`` are driven in phase at 100 MHz.
+
+=============== ====================== =======
+Chain           Flip-flops             Clock
+=============== ====================== =======
+0 to 15         tile k holds 2k, 2k+1  clk
+16 and 17       top level              clk
+18              top level              aclk
+=============== ====================== =======
+
 Video input
 ===========
 
@@ -83,7 +94,8 @@ two flags, never by count alone.
   ``IRQ_STATUS.WINDOW_DROPPED``.
 
 ``vin_tready`` is low while the core is in reset, and while the receiver
-waits for a start beat and no window buffer is free.
+waits for a start beat and no window buffer is free. A window cut by
+``rst_n`` is not counted in ``DROP_COUNT``.
 
 Video output
 ============
@@ -93,7 +105,11 @@ chroma high. A tile is 192 beats in raster order, 12 beats a row, beat b of
 row oy holding columns 4b to 4b + 3. ``vout_tuser[0]`` marks the first beat,
 ``vout_tuser[12:1]`` carries the tile number on every beat of the tile, and
 ``vout_tlast`` marks beat 191. Data and flags are held while ``vout_tvalid`` is
-high and ``vout_tready`` low.
+high and ``vout_tready`` low. While the core is in reset, ``vout_tvalid``,
+``vout_tlast`` and ``vout_tuser`` are low.
+
+Every port answers a reset from the third rising edge of its clock after the
+reset pin falls, because the pin passes a two-stage synchronizer.
 
 AXI4-Lite control
 =================
@@ -108,7 +124,8 @@ Register map
 
 The table lists the registers at their byte offsets. Unlisted and unaligned
 offsets, and offsets from 0x3000 up, read zero and answer SLVERR. A write to a
-read-only register answers OKAY and changes nothing.
+read-only register answers OKAY and changes nothing. Bits that the table does
+not list read zero and ignore writes.
 
 ======== ============== ===== ============ ================================================
 Offset   Name           Type  Reset        Bits
@@ -130,7 +147,9 @@ Offset   Name           Type  Reset        Bits
 
 Layers L are numbered E1 = 0, DN = 1, H1 = 2, D1 = 3 and HEAD = 4.
 
-A 128-bit memory word is written as four 32-bit lanes, lane q at offset 4q
+Every write into the WEIGHT0 or WEIGHT1 window, lanes 0 to 2 included, is a
+weight write for the rules of the table below. A 128-bit memory word is
+written as four 32-bit lanes, lane q at offset 4q
 and bits 32q + 31 to 32q. Lanes 0 to 2 are held in a staging register, and
 the write of lane 3 writes the whole word. Reads of the memory windows return
 zero with OKAY. A word write that arrives while the previous word still waits
@@ -139,7 +158,7 @@ previous word. A core reset drops a word that the core has not yet taken,
 although its write has already answered OKAY.
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both
-set.
+set. A tile ends in the ``aclk`` cycle in which ``TILE_COUNT`` takes it.
 
 Requests that meet
 ------------------

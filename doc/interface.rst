@@ -95,7 +95,11 @@ two flags, never by count alone.
 
 ``vin_tready`` is low while the core is in reset, and while the receiver
 waits for a start beat and no window buffer is free. A window cut by
-``rst_n`` is not counted in ``DROP_COUNT``.
+``rst_n`` is not counted in ``DROP_COUNT``. ``vin_tready`` is also low in the
+cycle after every accepted beat with ``vin_tlast``, because the input beat is
+registered before it is checked and may fill the last free buffer. A beat
+with both ``vin_tuser[0]`` and ``vin_tlast`` inside a window drops that window
+and the one-beat window that it starts, so it counts as two drops.
 
 Video output
 ============

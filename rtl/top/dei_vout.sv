@@ -189,13 +189,12 @@ module dei_vout
     for (int pixel = 0; pixel < VOUT_PIXELS; pixel++) begin
       logic signed [7:0]  residual;
       logic        [3:0]  weight;
-      logic signed [12:0] sum;
       residual = s_word_q[16*pixel +: 8];
       weight   = s_word_q[16*pixel + 8 +: 4];
       low_product_q[pixel]  <= partial_product(residual, weight[1:0]);
       high_product_q[pixel] <= partial_product(residual, weight[3:2]);
-      sum = 13'($signed(low_product_q[pixel])) + (13'($signed(high_product_q[pixel])) <<< 2) + 13'sd2;
-      delta_q[pixel] <= sum[11:2];
+      delta_q[pixel]        <= PIXEL_W'((13'($signed(low_product_q[pixel])) +
+                                         (13'($signed(high_product_q[pixel])) <<< 2) + 13'sd2) >>> 2);
     end
 
     // The fallback lies at the far side of the block, so its result is
@@ -308,6 +307,15 @@ module dei_vout
   always_ff @(posedge clk) begin
     if (pop) begin
       vout_tdata <= clamped_beat(skid_q[read_ptr_q]);
+    end
+  end
+
+  // Flags are low in reset
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      vout_tlast <= 1'b0;
+      vout_tuser <= '0;
+    end else if (pop) begin
       vout_tlast <= beat_count_q == ($clog2(OUT_BEATS))'(OUT_BEATS - 1);
       vout_tuser <= {tile_q, beat_count_q == '0};
     end

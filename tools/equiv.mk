@@ -1,0 +1,75 @@
+# ==============================================================================
+# equiv.mk
+# Equivalence of the last netlists with the RTL
+# ==============================================================================
+
+EQUIV_BUILD  := $(BUILD)/equiv
+EQUIV_PROVE  := tools/equiv/prove.sh
+EQUIV_BREAK  := python3 tools/equiv/break_gate.py
+EQUIV_BUDGET ?= 600
+
+# This file is read before the levels' own make files, so their variables
+# appear in recipes alone and prerequisites name the files outright
+EQUIV_TILE_SYNTH := $(BUILD)/tile/1_synth/dei_tile.v
+EQUIV_TILE_ROUTE := $(BUILD)/tile/views/dei_tile.v
+EQUIV_TOP_SYNTH  := $(BUILD)/top/1_synth/dei_top.v
+EQUIV_TOP_PLACE  := $(BUILD)/top/4_place.v
+
+EQUIV_ENV = THREADS=$(THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_REMOVE_PORTS=scan_out
+
+EQUIV_TILE_ENV = $(EQUIV_ENV) DESIGN_TOP=dei_tile RTL_FILES="$(TILE_RTL)" EQUIV_LIBS="$(LIBS_SS)" \
+                 EQUIV_JOB=tools/equiv/dei_tile.yaml EQUIV_STAGES=$(BUILD)/tile/1_synth/stages
+
+EQUIV_TOP_ENV  = $(EQUIV_ENV) DESIGN_TOP=dei_top RTL_FILES="$(TOP_RTL)" \
+                 EQUIV_LIBS="$(LIBS_SS) $(TOP_MACRO_LIBS)" \
+                 EQUIV_JOB=tools/equiv/dei_top.yaml EQUIV_STAGES=$(BUILD)/top/1_synth/stages
+
+# One gate of the requantizer's multiplier in the tile, and of the motion
+# threshold compare in the top, is made an OR
+EQUIV_TILE_FAULT := g_column[0].u_requant.low_low[5]
+EQUIV_TOP_FAULT  := u_feature.core_moving
+
+.PHONY: equiv-tile equiv-tile-synth equiv-tile-route equiv-top equiv-top-synth equiv-top-place
+.PHONY: equiv-faults equiv-tile-fault equiv-top-fault
+
+equiv-tile: equiv-tile-synth equiv-tile-route
+equiv-top: equiv-top-place
+
+# ------------------------------------------------------------------------------
+# Tile
+# ------------------------------------------------------------------------------
+
+equiv-tile-synth: $(EQUIV_TILE_SYNTH)
+	@env $(EQUIV_TILE_ENV) $(EQUIV_PROVE) "dei_tile synthesized" $(EQUIV_BUILD)/tile_synth $<
+
+# The routed netlist is written with the slow corner's view
+equiv-tile-route: $(BUILD)/tile/views/dei_tile_ss.lib
+	@env $(EQUIV_TILE_ENV) $(EQUIV_PROVE) "dei_tile routed" $(EQUIV_BUILD)/tile_route $(EQUIV_TILE_ROUTE)
+
+# ------------------------------------------------------------------------------
+# Top, with the tiles and memories compared at their pins
+# ------------------------------------------------------------------------------
+
+equiv-top-synth: $(EQUIV_TOP_SYNTH)
+	@env $(EQUIV_TOP_ENV) $(EQUIV_PROVE) "dei_top synthesized" $(EQUIV_BUILD)/top_synth $<
+
+equiv-top-place: $(BUILD)/top/4_place.odb
+	@env $(EQUIV_TOP_ENV) $(EQUIV_PROVE) "dei_top placed" $(EQUIV_BUILD)/top_place $(EQUIV_TOP_PLACE)
+
+# ------------------------------------------------------------------------------
+# Faults that each proof must find
+# ------------------------------------------------------------------------------
+
+equiv-faults: equiv-tile-fault equiv-top-fault
+
+equiv-tile-fault: $(BUILD)/tile/views/dei_tile_ss.lib
+	@mkdir -p $(EQUIV_BUILD)
+	@$(EQUIV_BREAK) $(EQUIV_TILE_ROUTE) $(EQUIV_BUILD)/dei_tile_fault.v --register '$(EQUIV_TILE_FAULT)'
+	@env $(EQUIV_TILE_ENV) EQUIV_EXPECT=different $(EQUIV_PROVE) "dei_tile routed with one gate changed" \
+	    $(EQUIV_BUILD)/tile_fault $(EQUIV_BUILD)/dei_tile_fault.v
+
+equiv-top-fault: $(BUILD)/top/4_place.odb
+	@mkdir -p $(EQUIV_BUILD)
+	@$(EQUIV_BREAK) $(EQUIV_TOP_PLACE) $(EQUIV_BUILD)/dei_top_fault.v --register '$(EQUIV_TOP_FAULT)'
+	@env $(EQUIV_TOP_ENV) EQUIV_EXPECT=different $(EQUIV_PROVE) "dei_top placed with one gate changed" \
+	    $(EQUIV_BUILD)/top_fault $(EQUIV_BUILD)/dei_top_fault.v

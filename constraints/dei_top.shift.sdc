@@ -1,0 +1,85 @@
+# ============================================================================
+# dei_top.shift.sdc
+# Scan shift mode constraints of the top level
+# ============================================================================
+# Times in ps, capacitances in fF.
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# The tester drives clk and aclk at 100 MHz, in phase, and both are timed
+# together.
+create_clock -name clk  -period 10000 -waveform {0 5000} [get_ports clk]
+create_clock -name aclk -period 10000 -waveform {0 5000} [get_ports aclk]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAM macros have a typical view only, so they get 10% on their delays.
+foreach macro {fakeram_256x64 fakeram7_128x64 fakeram_256x128} {
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+    set_timing_derate -cell_delay -late  1.10 [get_lib_cells */$macro]
+}
+
+# ----------------------------------------------------------------------------
+# Test ports
+# ----------------------------------------------------------------------------
+# Shift mode: scan_en selects the chains, and scan_mode holds the resets
+# inactive and the clock gates open.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Every port gets 30% of the shift period (3,000 ps).
+source /opt/signoff/sdc.tcl
+set clk_reference  [at_mean_arrival clk]
+set aclk_reference [at_mean_arrival aclk]
+
+# Chains 0 to 15 run through the tiles and 16 and 17 through the top on clk,
+# and chain 18 holds the aclk registers.
+set clk_inputs  [get_ports {vin_tdata[*] vin_tvalid vin_tlast vin_tuser[*] vout_tready
+                            scan_en scan_mode}]
+set clk_outputs [get_ports {vin_tready vout_tdata[*] vout_tvalid vout_tlast vout_tuser[*]}]
+for {set chain 0} {$chain < 18} {incr chain} {
+    lappend clk_inputs  [get_ports "scan_in\[$chain\]"]
+    lappend clk_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay  {*}$clk_reference -max 3000 $clk_inputs
+set_input_delay  {*}$clk_reference -min 0    $clk_inputs
+set_output_delay {*}$clk_reference -max 3000 $clk_outputs
+set_output_delay {*}$clk_reference -min 0    $clk_outputs
+
+set aclk_inputs [get_ports {axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb[*] axil_wvalid
+                            axil_bready axil_araddr[*] axil_arvalid axil_rready scan_in[18]}]
+set aclk_outputs [get_ports {axil_awready axil_wready axil_bresp[*] axil_bvalid axil_arready
+                             axil_rdata[*] axil_rresp[*] axil_rvalid irq scan_out[18]}]
+set_input_delay  {*}$aclk_reference -max 3000 $aclk_inputs
+set_input_delay  {*}$aclk_reference -min 0    $aclk_inputs
+set_output_delay {*}$aclk_reference -max 3000 $aclk_outputs
+set_output_delay {*}$aclk_reference -min 0    $aclk_outputs
+
+# ----------------------------------------------------------------------------
+# Reset pins
+# ----------------------------------------------------------------------------
+# rst_n and aresetn are asynchronous at the pin and reach only the first stage
+# of their synchronizers, which scan_mode bypasses. The bound is the one of
+# functional mode, and there is no hold check because the synchronizer
+# absorbs it.
+set_max_delay 740 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 1480 -ignore_clock_latency -from [get_ports aresetn]
+set_false_path -hold -from [get_ports aresetn]

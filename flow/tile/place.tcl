@@ -1,0 +1,73 @@
+# ==============================================================================
+# place.tcl
+# Timing-driven placement and repair of the tile
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+set density       0.74      ;# placement target, a little over the floorplan's
+set port_buffer   $::env(PORT_BUFFER)
+set setup_margin  10        ;# ps, held back for the clock tree
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_COMMON)/read_libraries.tcl
+read_db $::env(STAGE_IN).odb
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+source $::env(FLOW_COMMON)/release_scan_enable.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# The scan inputs stay open here. The chains are stitched after the clock tree,
+# leaf by leaf, which spares most of the hold buffers on the shift paths.
+
+global_placement -timing_driven -density $density
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set reports $::env(STAGE_REPORTS)
+file mkdir $reports
+
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
+  -format full_clock_expanded > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 5 > $reports/hold.rpt
+report_wns  > $reports/wns.rpt
+report_tns  > $reports/tns.rpt
+report_worst_slack -max > $reports/worst_slack.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_design_area > $reports/area.rpt
+report_cell_usage -verbose > $reports/cells.rpt
+
+if {[info exists ::env(PNR_HOOK_PLACE_REPORT)]} {
+  source $::env(PNR_HOOK_PLACE_REPORT)
+}
+
+report_worst_slack -max
+report_tns
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+write_db  $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def

@@ -1,0 +1,153 @@
+# ==============================================================================
+# settings.tcl
+# Outline, macro, pin and grid settings of the top
+# ==============================================================================
+
+# All lengths in um. Sizes that lie on the placement grid are multiples of
+# 0.432 um in x (8 sites, 9 M5 tracks) and 0.270 um in y (one row).
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+set die_width       561.168   ;# 1299 x 0.432, 2:1
+set die_height      280.530   ;# 1039 rows
+set core_margin     1.080     ;# four rows and twenty sites
+set utilization     0.62      ;# cells, SRAMs and tiles over the core
+set cell_growth     0.85      ;# taps, repair and clock tree after the floorplan
+
+# ------------------------------------------------------------------------------
+# Tile array
+# ------------------------------------------------------------------------------
+
+set tile_master     dei_tile
+set tile_channel    8.640     ;# between tiles of a row
+set row_channel     8.640     ;# between the two rows
+set east_width      17.280    ;# output unit, east of the array
+
+# ------------------------------------------------------------------------------
+# SRAMs
+# ------------------------------------------------------------------------------
+
+# Instances are found by master and by a pattern on the hierarchical name.
+# The band of a bank is the first index in its name (u_band[k]).
+set bank_a_master   fakeram_256x64
+set bank_a_pattern  *u_bank_a.*
+set bank_b_master   fakeram_256x64
+set bank_b_pattern  *u_bank_b.*
+set bank_s_master   fakeram7_128x64
+set bank_s_pattern  *u_bank_s.*
+set weight_master   fakeram_256x128
+set weight_pattern  *u_weight_path.*
+set window_master   fakeram_256x128
+set window_pattern  *u_buffer*
+
+# Each band's banks sit in the stripe over its tile, at these offsets from the
+# tile's west edge: A with its pins east, S and B with their pins west, so A
+# and S share the gap between them and B has the other.
+set bank_a_offset   0.000
+set bank_s_offset   50.976
+set bank_b_offset   east      ;# flush with the tile's east edge
+set stripe_edge     1.080     ;# core edge to the macros' outer edge
+
+# West column: two stacks of a weight RAM over two window banks, the outer one
+# with its pins east and the inner one with its pins west, around the logic
+# channel of the receiver, feature unit, fallback and weight path.
+set west_edge_gap   2.160     ;# core edge to the outer stack, for pin escapes
+set array_gap       4.320     ;# inner stack to the first tile
+set stack_gap       4.320     ;# between macros of a stack
+
+# Keep-outs: rows are cut this far from every macro. Row pieces shorter than
+# row_min_width are dropped, because such a piece beside a macro gets no tap.
+set macro_halo      2.000
+set row_min_width   14.000
+set tap_distance    25
+
+# ------------------------------------------------------------------------------
+# Unit columns
+# ------------------------------------------------------------------------------
+
+# Units held in their column by a region during global placement, as
+# patterns on instance names. The regions are removed before repair, so that
+# new buffers may go anywhere. The output unit works beside the fallback in
+# the west column, and the port end of its link holds the east column.
+set west_units {
+  u_vin.* u_window_buffer.* u_feature.* u_fallback.* u_vout.*
+  u_vout_link.send_* u_vout_link.credits_q* u_vout_link.credit_back_q*
+}
+set east_units {
+  u_vout_link.arrive_* u_vout_link.buffer_q* u_vout_link.write_ptr_q*
+  u_vout_link.read_ptr_q* u_vout_link.stored_q* u_vout_link.valid_q*
+  u_vout_link.vout_t* u_vout_link.credit_q* u_vout_link.tile_end*
+}
+
+# ------------------------------------------------------------------------------
+# Clock root
+# ------------------------------------------------------------------------------
+
+set root_gate_pattern   *u_root_gate.*
+set root_enable_pattern *gate_enable*
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set pin_hor_layers  {M4 M6}
+set pin_ver_layers  {M5 M7}
+set clock_span      24.0      ;# north edge around the die's centre
+set corner_keepout  6.0
+
+# Chains of the lower tile row (tiles 4 to 7), whose ports take the south edge
+set south_chain_first 8
+set south_chain_last  15
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# Layer, width, spacing between the VDD and VSS straps, pitch and offset
+set grid_straps {
+  M5  0.120  0.072   5.400  0.300
+  M6  0.288  0.096   5.400  0.513
+  M7  0.544  0.256  10.800  2.700
+  M8  1.600  1.000  10.800  1.600
+  M9  1.600  1.000  10.800  4.000
+}
+
+# Via arrays between straps, spaced to the kit's cut rules
+set grid_cut_pitch {
+  M6  M7  {0.080 0.080}
+  M7  M8  {0.080 0.080}
+  M8  M9  {0.114 0.114}
+}
+
+# Supply bumps of the SoC: each rail every bump_pitch in x and y, the two rails
+# offset by half a pitch in both, each feeding the M9 straps under its pad
+set bump_pitch      50.0
+set bump_offset     {12.5 12.5}
+set bump_pad        16.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density   0.62
+set setup_margin    10        ;# ps, held back for the clock tree
+set scan_band       10.0      ;# band height of the chain serpentine
+
+# Top chains by clock, after the tiles' sixteen
+set scan_chains {
+  16  clk
+  17  clk
+  18  aclk
+}
+
+# First stages of the reset synchronizers, which no chain may end on
+set synchronizer_stages {*stage1_n*}

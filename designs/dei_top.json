@@ -81,7 +81,8 @@
       "+test=phase",
       "+test=extremes",
       "+test=parity",
-      "+test=toggle_reset"
+      "+test=toggle_reset",
+      "+test=complement"
     ]
   },
   "spec": "doc/specification.rst",

@@ -124,12 +124,12 @@ def layer_operands(layer, maps):
 
 
 # Largest shift whose scales map each channel's level to the target
-def fit_scales(levels, targets):
+def fit_scales(levels, targets, largest=65535.0):
     levels = np.maximum(np.asarray(levels, float), 1.0)
     targets = np.asarray(targets, float)
-    shift = int(np.floor(np.min(np.log2(65535.0 * levels / targets))))
+    shift = int(np.floor(np.min(np.log2(largest * levels / targets))))
     shift = max(0, min(31, shift))
-    scales = np.clip(np.rint(targets * 2.0 ** shift / levels), 1, 65535)
+    scales = np.clip(np.rint(targets * 2.0 ** shift / levels), 1, largest)
     return shift, scales.astype(np.int64)
 
 
@@ -178,6 +178,43 @@ def workload_config(windows, rng, motion_th):
             operands = layer_operands(layer, state)
             state[layer], _ = model.requantize(
                 model.accumulate(operands, config.weights(layer)),
+                config.scales(layer), shift, relu, sat4)
+    return config
+
+
+# The workload's slot words with every bit inverted, so that each weight bit
+# is set in one of the two cases. Scales stay below 256, which keeps the high
+# byte of every scale zero, and only DN uses ReLU.
+def complement_config(base, windows):
+    config = model.Config()
+    config.motion_th = base.motion_th
+    states = [{"F0": model.feature_map(model.fallback(w, base.motion_th))} for w in windows]
+
+    for layer in model.LAYERS:
+        _, _, _, out_channels = model.SHAPES[layer]
+        relu = layer == "DN"
+        sat4 = base.sat4(layer)
+        config.set_layer(layer, 0, relu, WEIGHT_BASES[layer], SCALE_BASES[layer], sat4)
+        config.set_weights(layer, ~base.column_weights(layer))
+
+        sums = np.concatenate([
+            model.accumulate(layer_operands(layer, state), config.weights(layer))
+            .reshape(-1, out_channels) for state in states])
+        if layer == "HEAD":
+            positive = sums[:, 1][sums[:, 1] > 0]
+            levels = [np.percentile(np.abs(sums[:, 0]), 99.5),
+                      np.percentile(positive, 75) if positive.size else 1.0]
+            targets = [100.0, 7.0]
+        else:
+            levels = [np.percentile(np.abs(sums[:, o]), 99.5) for o in range(out_channels)]
+            targets = [110.0] * out_channels
+        shift, scales = fit_scales(levels, targets, 255.0)
+        config.set_layer(layer, shift, relu, WEIGHT_BASES[layer], SCALE_BASES[layer], sat4)
+        config.set_scales(layer, scales)
+
+        for state in states:
+            state[layer], _ = model.requantize(
+                model.accumulate(layer_operands(layer, state), config.weights(layer)),
                 config.scales(layer), shift, relu, sat4)
     return config
 
@@ -325,10 +362,13 @@ def build_cases():
     extremes = extreme_windows(np.random.default_rng(11))
     extreme = extreme_config(np.random.default_rng(13))
 
+    complement = complement_config(config, workload)
+
     return [("workload", workload, config),
             ("extremes", extremes, extreme),
             ("parity", parity, config),
-            ("single", single, config)]
+            ("single", single, config),
+            ("complement", workload, complement)]
 
 
 def main():

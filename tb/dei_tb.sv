@@ -377,6 +377,31 @@ module dei_tb;
     aresetn = 1'b1;
   endtask
 
+  // The pin is low on exactly the given count of rising edges, the first of
+  // them of the given parity. aclk rises on the even edges.
+  task automatic pulse_core_reset(int edges, int parity);
+    while (((cycle + 1) & 1) != longint'(parity)) tick();
+    rst_n = 1'b0;
+    tick(edges);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_axi_reset(int aclk_edges, int parity);
+    while (((cycle + 1) & 1) != longint'(parity)) tick();
+    aresetn = 1'b0;
+    tick(2 * aclk_edges);
+    aresetn = 1'b1;
+  endtask
+
+  // With every window buffer free and no beat offered, ready must stay high
+  task automatic expect_vin_ready(string when, int cycles = 8);
+    repeat (cycles) begin
+      @(posedge strobe);
+      if (vin_tready !== 1'b1) fail($sformatf("%s: vin_tready %b at edge %0d", when, vin_tready, cycle + 1));
+    end
+    tick();
+  endtask
+
   task automatic wait_core_out_of_reset(string when);
     logic [31:0] data;
     longint      limit;
@@ -451,6 +476,33 @@ module dei_tb;
     final_checks(case_windows, 0);
   endtask
 
+  // One-cycle rst_n on the edge that lies offset edges after the one taking
+  // the window's last beat. The reset reaches the core three edges after the
+  // pin, and the tile starts two and three edges after that beat, so offsets
+  // -1 and 0 put the reset on the start itself.
+  task automatic cut_at_start(int window, int offset);
+    longint first_edge;
+    longint cut_edge;
+    fork
+      u_vin.send(window);
+      begin
+        do @(posedge strobe);
+        while (!(vin_tvalid === 1'b1 && vin_tready === 1'b1 && vin_tuser[0] === 1'b1));
+        first_edge = cycle + 1;
+        cut_edge   = first_edge + WIN_BEATS - 1 + offset;
+        while (cycle < cut_edge - 1) tick();
+        if (cycle != cut_edge - 1) fail($sformatf("rst_n edge %0d already passed at edge %0d", cut_edge, cycle));
+        rst_n = 1'b0;
+        tick();
+        rst_n = 1'b1;
+      end
+    join
+    if (u_vin.last_edge != first_edge + WIN_BEATS - 1)
+      fail($sformatf("window %0d taken from edge %0d to %0d, not back to back", window, first_edge, u_vin.last_edge));
+    tick(10);
+    expect_vin_ready($sformatf("one-cycle rst_n %0d edges after the last beat", offset));
+  endtask
+
   task automatic test_reset_core();
     longint      latency;
     logic [31:0] data;
@@ -512,7 +564,12 @@ module dei_tb;
       send_good(0);
     join
     wait_tiles(2);
-    final_checks(2, -1);
+
+    step("one-cycle rst_n around a tile start");
+    for (int offset = -2; offset <= 5; offset++) cut_at_start(1, offset);
+    send_good(1);
+    wait_tiles(3);
+    final_checks(3, -1);
     rd(REG_DROP_COUNT, data);
     $display("DROP_COUNT after the resets: %0d", data);
   endtask
@@ -861,8 +918,10 @@ module dei_tb;
   endtask
 
   task automatic test_toggle_reset();
-    int word;
-    int rises;
+    int    word;
+    int    staged;
+    int    rises;
+    string when;
     step("configuration");
     configure();
     word = weight_word_line(0);
@@ -874,6 +933,22 @@ module dei_tb;
     reset_both($sformatf("%0d weight words, %0d lanes", u_axil.weight_words, u_axil.weight_lanes));
     wr(axil_addr(word), axil_data(word));
     reset_both($sformatf("%0d weight words, %0d lanes", u_axil.weight_words, u_axil.weight_lanes));
+
+    // Each word leaves the request toggle odd for the reset to return. Lanes
+    // 0 to 2 are then staged with other data, so that a request raised by
+    // the reset would write a wrong word, which the tiles below would show.
+    step("short aresetn after an odd count of weight words");
+    for (int i = 0; i < 4; i++) begin
+      when   = $sformatf("aresetn of %0d aclk cycles from an edge of parity %0d", 1 + i / 2, i % 2);
+      staged = weight_word_line(2 + i);
+      if (staged < 0) fail($sformatf("case %s holds fewer than %0d whole weight words", case_name, 3 + i));
+      for (int lane = 0; lane < 4; lane++) wr(axil_addr(staged + lane), axil_data(staged + lane));
+      for (int lane = 0; lane < 3; lane++) wr(axil_addr(staged + lane), ~axil_data(staged + lane));
+      pulse_axi_reset(1 + i / 2, i % 2);
+      tick(40);
+      check_reset_values(when);
+    end
+    configure(1);
 
     step("rst_n after a tile end");
     wr(REG_IRQ_ENABLE, IRQ_TILE_DONE);
@@ -888,14 +963,34 @@ module dei_tb;
     tick(40);
     check(REG_TILE_COUNT, 32'd1, "rst_n after one tile end");
     check(REG_IRQ_STATUS, '0, "rst_n after one tile end");
+    if (irq_rises != rises) fail("irq rose after rst_n");
+
+    // Each pulse follows a single tile end since the last rst_n, so the tile
+    // toggle is odd
+    step("short rst_n after a tile end");
+    for (int i = 0; i < 4; i++) begin
+      when = $sformatf("rst_n of %0d clk cycles from an edge of parity %0d", 1 + i / 2, i % 2);
+      send_good((i + 1) % case_windows);
+      wait_tiles(2 + i);
+      wait_irq(1'b1, $sformatf("tile %0d", 2 + i));
+      wr(REG_IRQ_STATUS, IRQ_TILE_DONE);
+      wait_irq(1'b0, $sformatf("W1C after tile %0d", 2 + i));
+      rises = irq_rises;
+      pulse_core_reset(1 + i / 2, i % 2);
+      tick(40);
+      check(REG_TILE_COUNT, 2 + i, when);
+      check(REG_IRQ_STATUS, '0, when);
+      if (irq_rises != rises) fail({when, ": irq rose"});
+    end
 
     step("aresetn after a tile end");
+    rises = irq_rises;
     send_good(1);
-    wait_tiles(2);
-    wait_irq(1'b1, "tile 2");
-    check(REG_TILE_COUNT, 32'd2, "after tile 2");
+    wait_tiles(6);
+    wait_irq(1'b1, "tile 6");
+    check(REG_TILE_COUNT, 32'd6, "after tile 6");
     wr(REG_IRQ_STATUS, IRQ_TILE_DONE);
-    wait_irq(1'b0, "W1C after tile 2");
+    wait_irq(1'b0, "W1C after tile 6");
     axi_reset();
     tick(40);
     check_reset_values("aresetn after one tile end");
@@ -905,7 +1000,7 @@ module dei_tb;
     configure(1);
     wr(REG_CTRL, 32'd1);
     send_good(2);
-    wait_tiles(3);
+    wait_tiles(7);
     final_checks(1, 0);
   endtask
 
@@ -930,9 +1025,10 @@ module dei_tb;
     u_axil.rng   = new(seed, 3);
 
     case (test)
-      "extremes": load_case(root, "extremes");
-      "parity":   load_case(root, "parity");
-      default:    load_case(root, "workload");
+      "extremes":   load_case(root, "extremes");
+      "parity":     load_case(root, "parity");
+      "complement": load_case(root, "complement");
+      default:      load_case(root, "workload");
     endcase
 
     // Both resets from the start; checks begin once the resets have acted
@@ -948,6 +1044,7 @@ module dei_tb;
       "workload":     test_stream(1);
       "extremes":     test_stream(0);
       "parity":       test_stream(0);
+      "complement":   test_stream(0);
       "idle":         test_idle();
       "stalls":       test_stalls();
       "reset_core":   test_reset_core();

@@ -59,15 +59,28 @@ module dei_top
   // Clocks and resets
   // ==========================================================================
 
-  logic gclk;
-  logic core_rst_n;
-  logic axi_rst_n;
+  // Core reset copies by unit
+  localparam int RESET_CONTROL  = 0;
+  localparam int RESET_VIN      = 1;
+  localparam int RESET_FEATURE  = 2;
+  localparam int RESET_FALLBACK = 3;
+  localparam int RESET_VOUT     = 4;
+  localparam int RESET_PORT_OUT = 5;
+  localparam int RESET_ENGINE   = 6;
+  localparam int RESET_TILE     = 7;
+  localparam int RESET_COPIES   = RESET_TILE + BANDS;
+
+  logic                    gclk;
+  logic [RESET_COPIES-1:0] unit_rst_n;
+  logic                    axi_rst_n;
 
   logic win_ready;
   logic busy;
   logic wt_wr_req;
 
-  dei_clock_reset u_clock_reset (
+  dei_clock_reset #(
+    .COPIES (RESET_COPIES)
+  ) u_clock_reset (
     .clk        (clk),
     .rst_n      (rst_n),
     .aclk       (aclk),
@@ -76,7 +89,7 @@ module dei_top
     .win_ready  (win_ready),
     .busy       (busy),
     .wt_wr_req  (wt_wr_req),
-    .core_rst_n (core_rst_n),
+    .unit_rst_n (unit_rst_n),
     .axi_rst_n  (axi_rst_n),
     .gclk       (gclk)
   );
@@ -98,7 +111,7 @@ module dei_top
 
   dei_control u_control (
     .clk           (clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (unit_rst_n[RESET_CONTROL]),
     .aclk          (aclk),
     .axi_rst_n     (axi_rst_n),
     .axil_awaddr   (axil_awaddr),
@@ -148,10 +161,11 @@ module dei_top
   logic                  win_take;
   logic                  out_done;
   logic                  out_done_buf;
+  logic                  vin_out_done;
 
   dei_vin u_vin (
     .clk          (clk),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (unit_rst_n[RESET_VIN]),
     .vin_tdata    (vin_tdata),
     .vin_tvalid   (vin_tvalid),
     .vin_tready   (vin_tready),
@@ -167,10 +181,21 @@ module dei_top
     .win_parity   (win_parity),
     .win_tile     (win_tile),
     .win_take     (win_take),
-    .out_done     (out_done),
+    .out_done     (vin_out_done),
     .out_done_buf (out_done_buf),
     .drop_event   (drop_event)
   );
+
+  // The tile end comes from the port end of the output link on the east
+  // edge, so the receiver takes it from a register of its own and frees the
+  // window buffer a cycle after the engine sees the tile end.
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n[RESET_VIN]) begin
+      vin_out_done <= 1'b0;
+    end else begin
+      vin_out_done <= out_done;
+    end
+  end
 
   logic [1:0]       feature_en;
   logic             feature_sel;
@@ -183,7 +208,7 @@ module dei_top
 
   dei_window_buffer u_window_buffer (
     .clk           (clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (unit_rst_n[RESET_VIN]),
     .wr_en         (wr_en),
     .wr_sel        (wr_sel),
     .wr_bank       (wr_bank),
@@ -214,7 +239,7 @@ module dei_top
 
   dei_feature u_feature (
     .gclk         (gclk),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (unit_rst_n[RESET_FEATURE]),
     .f0_start     (f0_start),
     .f0_buf       (f0_buf),
     .f0_parity    (f0_parity),
@@ -230,7 +255,7 @@ module dei_top
   );
 
   // ==========================================================================
-  // Output unit and fallback
+  // Output unit, fallback and output link
   // ==========================================================================
 
   logic                                out_start;
@@ -252,16 +277,23 @@ module dei_top
   logic                                fb_req_ready;
   logic [VOUT_PIXELS-1:0][PIXEL_W-1:0] fb_luma;
   logic [VOUT_PIXELS-1:0][PIXEL_W-1:0] fb_chroma;
+  logic [VOUT_W-1:0]                   link_tdata;
+  logic                                link_tvalid;
+  logic                                link_tready;
+  logic                                link_tlast;
+  logic [VOUT_USER_W-1:0]              link_tuser;
 
   dei_vout u_vout (
     .clk           (clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (unit_rst_n[RESET_VOUT]),
     .out_start     (out_start),
     .out_buf       (out_buf),
     .out_parity    (out_parity),
     .out_motion_th (out_motion_th),
     .out_tile      (out_tile),
-    .out_done      (out_done),
+    // verilator lint_off PINCONNECTEMPTY
+    .out_done      (),
+    // verilator lint_on PINCONNECTEMPTY
     .out_done_buf  (out_done_buf),
     .out_s_re      (out_s_re),
     .out_s_bank    (out_s_bank),
@@ -277,16 +309,34 @@ module dei_top
     .fb_req_ready  (fb_req_ready),
     .fb_luma       (fb_luma),
     .fb_chroma     (fb_chroma),
-    .vout_tdata    (vout_tdata),
-    .vout_tvalid   (vout_tvalid),
-    .vout_tready   (vout_tready),
-    .vout_tlast    (vout_tlast),
-    .vout_tuser    (vout_tuser)
+    .vout_tdata    (link_tdata),
+    .vout_tvalid   (link_tvalid),
+    .vout_tready   (link_tready),
+    .vout_tlast    (link_tlast),
+    .vout_tuser    (link_tuser)
+  );
+
+  // The tile ends when the port takes its last beat
+  dei_vout_link u_vout_link (
+    .clk         (clk),
+    .send_rst_n  (unit_rst_n[RESET_VOUT]),
+    .up_tdata    (link_tdata),
+    .up_tvalid   (link_tvalid),
+    .up_tready   (link_tready),
+    .up_tlast    (link_tlast),
+    .up_tuser    (link_tuser),
+    .port_rst_n  (unit_rst_n[RESET_PORT_OUT]),
+    .vout_tdata  (vout_tdata),
+    .vout_tvalid (vout_tvalid),
+    .vout_tready (vout_tready),
+    .vout_tlast  (vout_tlast),
+    .vout_tuser  (vout_tuser),
+    .tile_end    (out_done)
   );
 
   dei_fallback u_fallback (
     .gclk         (gclk),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (unit_rst_n[RESET_FALLBACK]),
     .fb_start     (fb_start),
     .fb_buf       (fb_buf),
     .fb_parity    (fb_parity),
@@ -323,7 +373,7 @@ module dei_top
 
   dei_engine u_engine (
     .gclk           (gclk),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (unit_rst_n[RESET_ENGINE]),
     .win_ready      (win_ready),
     .win_buf        (win_buf),
     .win_parity     (win_parity),
@@ -380,7 +430,7 @@ module dei_top
   for (genvar band = 0; band < BANDS; band++) begin : u_tile
     dei_tile u_tile (
       .clk       (gclk),
-      .rst_n     (core_rst_n),
+      .rst_n     (unit_rst_n[RESET_TILE + band]),
       .wt_load   (tile_wt_load[band]),
       .wt_slot   (tile_wt_slot[band]),
       .wt_data   (tile_wt_data[band]),

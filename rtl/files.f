@@ -21,6 +21,7 @@ rtl/top/dei_window_buffer.sv
 rtl/top/dei_feature.sv
 rtl/top/dei_fallback.sv
 rtl/top/dei_vout.sv
+rtl/top/dei_vout_link.sv
 rtl/top/dei_bank.sv
 rtl/top/dei_feeder.sv
 rtl/top/dei_weight_path.sv

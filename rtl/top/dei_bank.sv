@@ -40,6 +40,10 @@ module dei_bank
   output logic [ACT_W-1:0]  rdata_s
 );
 
+  logic             f0_window_q;
+  logic             f0_we_q;
+  logic [7:0]       f0_addr_q;
+  logic [ACT_W-1:0] f0_data_q;
   logic             f0_req;
   logic             a_ce;
   logic             a_we;
@@ -50,14 +54,33 @@ module dei_bank
   logic             s_ce;
   logic [6:0]       s_addr;
 
-  assign f0_req = f0_window && f0_we;
+  // ==========================================================================
+  // Feature unit's writes
+  // ==========================================================================
+
+  // The feature unit lies in the west column, up to 450 um away, so its
+  // writes are registered on arrival as well as on departure. They reach the
+  // macro a cycle later, still ahead of the first E1 read.
+  always_ff @(posedge gclk) begin
+    if (!core_rst_n) begin
+      f0_window_q <= 1'b0;
+      f0_we_q     <= 1'b0;
+    end else begin
+      f0_window_q <= f0_window;
+      f0_we_q     <= f0_we;
+    end
+    f0_addr_q <= f0_addr;
+    f0_data_q <= f0_data;
+  end
+
+  assign f0_req = f0_window_q && f0_we_q;
 
   // ==========================================================================
   // Port muxes
   // ==========================================================================
 
   always_comb begin
-    a_addr = f0_addr & {8{f0_req}};
+    a_addr = f0_addr_q & {8{f0_req}};
     b_addr = wr_addr & {8{wr_b || mr_b}};
     s_addr = out_addr & {7{out_re}};
     a_addr |= wr_addr & {8{wr_a}};
@@ -71,7 +94,7 @@ module dei_bank
 
   assign a_ce    = f0_req || wr_a || (rd_a != 3'd0);
   assign a_we    = f0_req || wr_a;
-  assign a_wdata = f0_window ? f0_data : wr_data;
+  assign a_wdata = f0_window_q ? f0_data_q : wr_data;
   assign b_ce    = wr_b || mr_b || (rd_b != 3'd0);
   assign s_ce    = out_re || wr_s || (rd_s != 3'd0);
 

@@ -3,21 +3,23 @@
 // Reset synchronizers and the root clock gate
 // ============================================================================
 
-module dei_clock_reset (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic aclk,
-  input  logic aresetn,
-  input  logic scan_mode,
+module dei_clock_reset #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              aclk,
+  input  logic              aresetn,
+  input  logic              scan_mode,
 
   // Work for the gated core
-  input  logic win_ready,
-  input  logic busy,
-  input  logic wt_wr_req,
+  input  logic              win_ready,
+  input  logic              busy,
+  input  logic              wt_wr_req,
 
-  output logic core_rst_n,
-  output logic axi_rst_n,
-  output logic gclk
+  output logic [COPIES-1:0] unit_rst_n,
+  output logic              axi_rst_n,
+  output logic              gclk
 );
 
   // ==========================================================================
@@ -26,6 +28,7 @@ module dei_clock_reset (
 
   logic core_sync_n;
   logic core_stage_n;
+  logic core_rst_n;
 
   dei_reset_sync u_core_sync (
     .clk        (clk),
@@ -48,6 +51,17 @@ module dei_clock_reset (
   end
 
   assign core_rst_n = core_stage_n | scan_mode;
+
+  // Copies of the last stage, one for each unit and tile, so that no single
+  // register drives the reset of the whole core across the die. Every copy
+  // enters and leaves reset in the same cycle as the clock root's stage.
+  logic [COPIES-1:0] unit_stage_n;
+
+  always_ff @(posedge clk) begin
+    unit_stage_n <= {COPIES{core_sync_n}};
+  end
+
+  assign unit_rst_n = unit_stage_n | {COPIES{scan_mode}};
 
   // ==========================================================================
   // Root clock gate

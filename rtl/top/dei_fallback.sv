@@ -275,7 +275,9 @@ module dei_fallback
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
+      // verilator lint_off UNUSEDSIGNAL
       logic [2*VIN_W-1:0] pair;
+      // verilator lint_on UNUSEDSIGNAL
       pair = {lane_high_q[lane], lane_low_q[lane]};
       case (sample_phase_q[SAMPLE_LAG])
         2'd0:    window[lane] = pair[5*PIXEL_BITS +: 6*PIXEL_BITS];
@@ -311,34 +313,31 @@ module dei_fallback
 
   // Original rows hold their own line in the upper lane
   for (genvar pixel = 0; pixel < VOUT_PIXELS; pixel++) begin : u_pixel
-    logic [PIXEL_W-1:0] weave_luma;
-    logic [PIXEL_W-1:0] motion;
-    logic               moving;
-    logic [1:0]         direction;
-
     dei_video_pixel #(
       .ORIGINAL_ROWS (1'b1),
       .FEATURES      (1'b0)
     ) u_pixel (
-      .clk          (gclk),
-      .original     (original_q),
-      .threshold    (threshold_q),
-      .cur_luma     (above_luma_q[pixel + 1]),
-      .cur_chroma   (above_chroma_q[pixel + 1]),
-      .prev_luma    (prev_q[pixel + 1][PIXEL_W-1:0]),
-      .prev_chroma  (prev_q[pixel + 1][PIXEL_BITS-1:PIXEL_W]),
-      .next_luma    (next_q[pixel + 1][PIXEL_W-1:0]),
-      .next_chroma  (next_q[pixel + 1][PIXEL_BITS-1:PIXEL_W]),
-      .above_luma   (above_luma_q[pixel +: 3]),
-      .above_chroma (above_chroma_q[pixel + 1]),
-      .below_luma   (below_luma_q[pixel +: 3]),
-      .below_chroma (below_chroma_q[pixel + 1]),
-      .luma         (luma[pixel]),
-      .chroma       (chroma[pixel]),
-      .weave_luma   (weave_luma),
-      .motion       (motion),
-      .moving       (moving),
-      .direction    (direction)
+      .clk            (gclk),
+      .original       (original_q),
+      .threshold      (threshold_q),
+      .current_luma   (above_luma_q[pixel + 1]),
+      .current_chroma (above_chroma_q[pixel + 1]),
+      .prev_luma      (prev_q[pixel + 1][PIXEL_W-1:0]),
+      .prev_chroma    (prev_q[pixel + 1][PIXEL_BITS-1:PIXEL_W]),
+      .next_luma      (next_q[pixel + 1][PIXEL_W-1:0]),
+      .next_chroma    (next_q[pixel + 1][PIXEL_BITS-1:PIXEL_W]),
+      .above_luma     (above_luma_q[pixel +: 3]),
+      .above_chroma   (above_chroma_q[pixel + 1]),
+      .below_luma     (below_luma_q[pixel +: 3]),
+      .below_chroma   (below_chroma_q[pixel + 1]),
+      .luma           (luma[pixel]),
+      .chroma         (chroma[pixel]),
+      // verilator lint_off PINCONNECTEMPTY
+      .weave_luma     (),
+      .motion         (),
+      .moving         (),
+      .direction      ()
+      // verilator lint_on PINCONNECTEMPTY
     );
   end
 

@@ -74,8 +74,9 @@ module dei_feature
     return geometry;
   endfunction
 
-  function automatic logic [7:0] current_base(input logic [3:0] line);
-    return 8'(CURRENT_BASE + 32'(line[3:1]) * BEATS_PER_LINE);
+  // Current lines 2i and 2i + 1 share the base of pair i
+  function automatic logic [7:0] current_base(input logic [2:0] pair);
+    return 8'(CURRENT_BASE + 32'(pair) * BEATS_PER_LINE);
   endfunction
 
   function automatic logic [7:0] field_base(input logic [3:0] line);
@@ -178,7 +179,9 @@ module dei_feature
   // previous and next lines, slots 2 and 3 the same for core B, slot 4 the
   // lines of cores C and D, and slot 5 is idle. The pass geometry, the line
   // bases and the word offset take one stage each.
+  // verilator lint_off UNUSEDSIGNAL
   pass_t      geometry_q;
+  // verilator lint_on UNUSEDSIGNAL
   logic [3:0] read_line;
   logic [7:0] read_even;
   logic [7:0] read_odd;
@@ -192,11 +195,11 @@ module dei_feature
       3'd0, 3'd2: begin
         read_line = geometry_q.a_above + ((token_q[1].slot == 3'd2) ? 4'd3 : 4'd0);
         if (read_line[0]) begin
-          read_even = current_base(read_line + 4'd1);
-          read_odd  = current_base(read_line);
+          read_even = current_base(3'((read_line + 4'd1) >> 1));
+          read_odd  = current_base(read_line[3:1]);
         end else begin
-          read_even = current_base(read_line);
-          read_odd  = current_base(read_line + 4'd1);
+          read_even = current_base(read_line[3:1]);
+          read_odd  = current_base(3'((read_line + 4'd1) >> 1));
         end
       end
       3'd1, 3'd3: begin
@@ -207,11 +210,11 @@ module dei_feature
       default: begin
         read_line = geometry_q.c_line;
         if (read_line[0]) begin
-          read_even = current_base(read_line + 4'd3);
-          read_odd  = current_base(read_line);
+          read_even = current_base(3'((read_line + 4'd3) >> 1));
+          read_odd  = current_base(read_line[3:1]);
         end else begin
-          read_even = current_base(read_line);
-          read_odd  = current_base(read_line + 4'd3);
+          read_even = current_base(read_line[3:1]);
+          read_odd  = current_base(3'((read_line + 4'd3) >> 1));
         end
       end
     endcase
@@ -249,18 +252,20 @@ module dei_feature
     A_ABOVE, A_BELOW, A_PREV, A_NEXT,
     B_ABOVE, B_BELOW, B_PREV, B_NEXT,
     C_LINE, D_LINE,
-    LANES_ALL
+    LINE_LANES
   } lane_t;
 
-  logic [VIN_W-1:0]     lane_q [LANES_ALL];
-  logic [PIXEL_W-1:0]   tap_luma_q [LANES_ALL][2];
-  logic [PIXEL_W-1:0]   tap_chroma_q [LANES_ALL];
+  logic [VIN_W-1:0]     lane_q [LINE_LANES];
+  logic [PIXEL_W-1:0]   tap_luma_q [LINE_LANES][2];
+  logic [PIXEL_W-1:0]   tap_chroma_q [LINE_LANES];
+  // verilator lint_off UNUSEDSIGNAL
   pass_t                load_geometry;
-  logic [LANES_ALL-1:0] load_d;
-  logic [LANES_ALL-1:0] load;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [LINE_LANES-1:0] load_d;
+  logic [LINE_LANES-1:0] load;
   logic                 above_odd;
   logic                 centre_odd;
-  logic [VIN_W-1:0]     load_data [LANES_ALL];
+  logic [VIN_W-1:0]     load_data [LINE_LANES];
 
   // Loads and bank choices are decided a cycle before the data arrives
   assign load_geometry = pass_geometry(token_q[LOAD_LAG - 1].pass, parity_q);
@@ -319,14 +324,14 @@ module dei_feature
   end
 
   always_ff @(posedge gclk) begin
-    for (int lane = 0; lane < LANES_ALL; lane++) begin
+    for (int lane = 0; lane < LINE_LANES; lane++) begin
       if (load[lane]) begin
         lane_q[lane] <= load_data[lane];
       end else begin
         lane_q[lane] <= {{PIXEL_BITS{1'b0}}, lane_q[lane][VIN_W-1:PIXEL_BITS]};
       end
     end
-    for (int lane = 0; lane < LANES_ALL; lane++) begin
+    for (int lane = 0; lane < LINE_LANES; lane++) begin
       if (lane == A_ABOVE || lane == A_BELOW || lane == B_ABOVE || lane == B_BELOW) begin
         tap_luma_q[lane][0] <= lane_q[lane][PIXEL_W-1:0];
         tap_luma_q[lane][1] <= tap_luma_q[lane][0];
@@ -349,20 +354,12 @@ module dei_feature
   logic [1:0]          core_direction [2];
   logic [7:0]          core_vertical [2];
   logic [7:0]          core_temporal [2];
-  logic [7:0]          core_code [2:CORES-1][3];
+  logic [7:0]          core_luma_code [2:CORES-1];
+  logic [7:0]          core_chroma_code [2:CORES-1];
 
-  function automatic logic [PIXEL_W-1:0] luma_of(input logic [VIN_W-1:0] lane);
-    return lane[PIXEL_W-1:0];
-  endfunction
 
-  function automatic logic [PIXEL_W-1:0] chroma_of(input logic [VIN_W-1:0] lane);
-    return lane[PIXEL_BITS-1:PIXEL_W];
-  endfunction
-
-  // clamp8(difference >>> 2)
-  function automatic logic [7:0] quarter_clamp(input logic [PIXEL_W:0] difference);
-    logic [8:0] quarter;
-    quarter = difference[PIXEL_W:2];
+  // clamp8 of a difference shifted right by two
+  function automatic logic [7:0] quarter_clamp(input logic [8:0] quarter);
     if (quarter[8] != quarter[7]) begin
       return quarter[8] ? 8'h80 : 8'h7F;
     end
@@ -384,39 +381,41 @@ module dei_feature
       .ORIGINAL_ROWS (1'b0),
       .FEATURES      (1'b1)
     ) u_pixel (
-      .clk          (gclk),
-      .original     (1'b0),
-      .threshold    (threshold_q),
-      .cur_luma     ('0),
-      .cur_chroma   ('0),
-      .prev_luma    (luma_of(lane_q[PREV])),
-      .prev_chroma  (chroma_of(lane_q[PREV])),
-      .next_luma    (luma_of(lane_q[NEXT])),
-      .next_chroma  (chroma_of(lane_q[NEXT])),
-      .above_luma   ({luma_of(lane_q[ABOVE]), tap_luma_q[ABOVE][0], tap_luma_q[ABOVE][1]}),
-      .above_chroma (tap_chroma_q[ABOVE]),
-      .below_luma   ({luma_of(lane_q[BELOW]), tap_luma_q[BELOW][0], tap_luma_q[BELOW][1]}),
-      .below_chroma (tap_chroma_q[BELOW]),
-      .luma         (core_luma[core]),
-      .chroma       (core_chroma[core]),
-      .weave_luma   (core_weave[core]),
-      .motion       (core_motion[core]),
-      .moving       (core_moving[core]),
-      .direction    (core_direction[core])
+      .clk            (gclk),
+      .original       (1'b0),
+      .threshold      (threshold_q),
+      .current_luma   ('0),
+      .current_chroma ('0),
+      .prev_luma      (lane_q[PREV][PIXEL_W-1:0]),
+      .prev_chroma    (lane_q[PREV][PIXEL_BITS-1:PIXEL_W]),
+      .next_luma      (lane_q[NEXT][PIXEL_W-1:0]),
+      .next_chroma    (lane_q[NEXT][PIXEL_BITS-1:PIXEL_W]),
+      .above_luma     ({lane_q[ABOVE][PIXEL_W-1:0], tap_luma_q[ABOVE][0], tap_luma_q[ABOVE][1]}),
+      .above_chroma   (tap_chroma_q[ABOVE]),
+      .below_luma     ({lane_q[BELOW][PIXEL_W-1:0], tap_luma_q[BELOW][0], tap_luma_q[BELOW][1]}),
+      .below_chroma   (tap_chroma_q[BELOW]),
+      .luma           (core_luma[core]),
+      .chroma         (core_chroma[core]),
+      .weave_luma     (core_weave[core]),
+      .motion         (core_motion[core]),
+      .moving         (core_moving[core]),
+      .direction      (core_direction[core])
     );
 
     // Channels 4 and 6 in step with the pixel stages: difference, clamp
     // and one more register
+    // verilator lint_off UNUSEDSIGNAL
     logic [PIXEL_W:0] vertical_q;
     logic [PIXEL_W:0] temporal_q;
+    // verilator lint_on UNUSEDSIGNAL
     logic [7:0]       vertical_2q [2];
     logic [7:0]       temporal_2q [2];
 
     always_ff @(posedge gclk) begin
       vertical_q     <= {1'b0, tap_luma_q[ABOVE][0]} - {1'b0, tap_luma_q[BELOW][0]};
-      temporal_q     <= {1'b0, luma_of(lane_q[NEXT])} - {1'b0, luma_of(lane_q[PREV])};
-      vertical_2q[0] <= quarter_clamp(vertical_q);
-      temporal_2q[0] <= quarter_clamp(temporal_q);
+      temporal_q     <= {1'b0, lane_q[NEXT][PIXEL_W-1:0]} - {1'b0, lane_q[PREV][PIXEL_W-1:0]};
+      vertical_2q[0] <= quarter_clamp(vertical_q[PIXEL_W:2]);
+      temporal_2q[0] <= quarter_clamp(temporal_q[PIXEL_W:2]);
       vertical_2q[1] <= vertical_2q[0];
       temporal_2q[1] <= temporal_2q[0];
     end
@@ -434,13 +433,12 @@ module dei_feature
     logic [7:0] chroma_code_q;
 
     always_ff @(posedge gclk) begin
-      luma_code_q   <= offset_code(luma_of(lane_q[LINE]));
-      chroma_code_q <= offset_code(chroma_of(lane_q[LINE]));
+      luma_code_q   <= offset_code(lane_q[LINE][PIXEL_W-1:0]);
+      chroma_code_q <= offset_code(lane_q[LINE][PIXEL_BITS-1:PIXEL_W]);
     end
 
-    assign core_code[core][0] = luma_code_q;
-    assign core_code[core][1] = luma_code_q;
-    assign core_code[core][2] = chroma_code_q;
+    assign core_luma_code[core]   = luma_code_q;
+    assign core_chroma_code[core] = chroma_code_q;
   end
 
   // ==========================================================================
@@ -455,9 +453,11 @@ module dei_feature
 
   always_comb begin
     for (int core = 0; core < CORES; core++) begin
+      // verilator lint_off UNUSEDSIGNAL
       token_t      pack;
-      logic        pack_valid;
       pass_t       geometry;
+      // verilator lint_on UNUSEDSIGNAL
+      logic        pack_valid;
       logic [5:0]  column;
       logic [2:0]  band;
 
@@ -530,8 +530,8 @@ module dei_feature
                          offset_code(core_luma[core])};
     end
     for (int core = 2; core < CORES; core++) begin
-      core_word[core] = {8'd0, 8'd0, core_code[core][2], 8'd0, 8'd64, 8'd0,
-                         core_code[core][1], core_code[core][0]};
+      core_word[core] = {8'd0, 8'd0, core_chroma_code[core], 8'd0, 8'd64, 8'd0,
+                         core_luma_code[core], core_luma_code[core]};
     end
   end
 

@@ -290,10 +290,6 @@ module dei_feeder
   logic [2:0]        rd1_set;
   logic [2:0]        rd1_dir;
   logic [1:0]        rd1_lane;
-  logic              rd2_en;
-  logic [2:0]        rd2_set;
-  logic [2:0]        rd2_dir;
-  logic [1:0]        rd2_lane;
 
   always_ff @(posedge gclk) begin
     if (!core_rst_n) begin
@@ -306,7 +302,6 @@ module dei_feeder
       tile_ctl_first <= 1'b0;
       tile_ctl_last  <= 1'b0;
       rd1_en         <= 1'b0;
-      rd2_en         <= 1'b0;
     end else begin
       rd_en          <= sched.valid && rd.active && !rd.pad;
       req_first      <= sched.valid && rd.active && sched.first;
@@ -317,7 +312,6 @@ module dei_feeder
       tile_ctl_first <= rd0_first;
       tile_ctl_last  <= rd0_last;
       rd1_en         <= rd0_en;
-      rd2_en         <= rd1_en;
     end
   end
 
@@ -335,30 +329,70 @@ module dei_feeder
     rd1_set       <= rd0_set;
     rd1_dir       <= rd0_dir;
     rd1_lane      <= rd0_lane;
-    rd2_set       <= rd1_set;
-    rd2_dir       <= rd1_dir;
-    rd2_lane      <= rd1_lane;
   end
 
   // ==========================================================================
   // Halo and padding select (cycle 2)
   // ==========================================================================
 
-  logic [ACT_W-1:0] word;
-  logic [ACT_W-1:0] act_next;
+  // Each of the nine read words (three sets of three bands) is picked by its
+  // own register, decoded a cycle ahead. The low half of the activation
+  // takes the low or the high half of the word, the high half only a full
+  // word. Every pick is held in two copies, each gating 16 bits, where the
+  // decoded read used to gate some 200.
+  localparam int SOURCES = 9;
+  localparam int COPIES  = 2;
+  localparam int SLICE_W = ACT_W / 2 / COPIES;
+
+  logic [SOURCES-1:0] pick;
+  logic [SOURCES-1:0] low_pick;
+  logic [SOURCES-1:0] high_pick;
+  logic [SOURCES-1:0] full_pick;
+  logic [SOURCES-1:0] low_pick_q  [COPIES];
+  logic [SOURCES-1:0] high_pick_q [COPIES];
+  logic [SOURCES-1:0] full_pick_q [COPIES];
+  logic [ACT_W-1:0]   source [SOURCES];
+  logic [ACT_W-1:0]   act_next;
 
   always_comb begin
-    word = '0;
     for (int d = 0; d < 3; d++) begin
-      word |= rdata_a[d] & {ACT_W{rd2_en && rd2_set[SET_A] && rd2_dir[d]}};
-      word |= rdata_b[d] & {ACT_W{rd2_en && rd2_set[SET_B] && rd2_dir[d]}};
-      word |= rdata_s[d] & {ACT_W{rd2_en && rd2_set[SET_S] && rd2_dir[d]}};
+      pick[3*SET_A + d]   = rd1_en && rd1_set[SET_A] && rd1_dir[d];
+      pick[3*SET_B + d]   = rd1_en && rd1_set[SET_B] && rd1_dir[d];
+      pick[3*SET_S + d]   = rd1_en && rd1_set[SET_S] && rd1_dir[d];
+      source[3*SET_A + d] = rdata_a[d];
+      source[3*SET_B + d] = rdata_b[d];
+      source[3*SET_S + d] = rdata_s[d];
     end
-    case (rd2_lane)
-      LANE_LOW:  act_next = {32'd0, word[31:0]};
-      LANE_HIGH: act_next = {32'd0, word[63:32]};
-      default:   act_next = word;
-    endcase
+    low_pick  = pick & {SOURCES{rd1_lane != LANE_HIGH}};
+    high_pick = pick & {SOURCES{rd1_lane == LANE_HIGH}};
+    full_pick = pick & {SOURCES{rd1_lane != LANE_LOW && rd1_lane != LANE_HIGH}};
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int c = 0; c < COPIES; c++) begin
+      if (!core_rst_n) begin
+        low_pick_q[c]  <= '0;
+        high_pick_q[c] <= '0;
+        full_pick_q[c] <= '0;
+      end else begin
+        low_pick_q[c]  <= low_pick;
+        high_pick_q[c] <= high_pick;
+        full_pick_q[c] <= full_pick;
+      end
+    end
+  end
+
+  always_comb begin
+    act_next = '0;
+    for (int c = 0; c < COPIES; c++) begin
+      for (int i = 0; i < SOURCES; i++) begin
+        act_next[SLICE_W*c +: SLICE_W] |=
+            (source[i][SLICE_W*c +: SLICE_W] & {SLICE_W{low_pick_q[c][i]}})
+          | (source[i][ACT_W/2 + SLICE_W*c +: SLICE_W] & {SLICE_W{high_pick_q[c][i]}});
+        act_next[ACT_W/2 + SLICE_W*c +: SLICE_W] |=
+            source[i][ACT_W/2 + SLICE_W*c +: SLICE_W] & {SLICE_W{full_pick_q[c][i]}};
+      end
+    end
   end
 
   always_ff @(posedge gclk) begin

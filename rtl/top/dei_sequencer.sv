@@ -224,6 +224,8 @@ module dei_sequencer
 
   state_t     state;
   logic [2:0] seg;
+  logic [2:0] seg_layer_q;
+  logic       seg_pass_q;
   logic [3:0] drain;
   logic       final_drain;
   logic       f0_seen;
@@ -286,18 +288,24 @@ module dei_sequencer
     end
   end
 
+  // The feeders take the segment's layer and pass from registers of their
+  // own, which follow seg, because the feeders lie up to 450 um away.
   always_ff @(posedge gclk) begin
     if (!core_rst_n) begin
       state       <= ST_IDLE;
       seg         <= SEG_E1;
+      seg_layer_q <= LAYER_E1;
+      seg_pass_q  <= 1'b0;
       drain       <= '0;
       final_drain <= 1'b0;
     end else begin
       case (state)
         ST_IDLE: begin
           if (start) begin
-            state <= ST_FILL;
-            seg   <= SEG_E1;
+            state       <= ST_FILL;
+            seg         <= SEG_E1;
+            seg_layer_q <= LAYER_E1;
+            seg_pass_q  <= 1'b0;
           end
         end
         ST_FILL: begin
@@ -311,7 +319,9 @@ module dei_sequencer
             drain       <= '0;
             final_drain <= seg == SEG_HEAD;
             if (seg != SEG_HEAD) begin
-              seg <= seg + 3'd1;
+              seg         <= seg + 3'd1;
+              seg_layer_q <= layer_of(seg + 3'd1);
+              seg_pass_q  <= seg + 3'd1 == SEG_H1_P1;
             end
           end
         end
@@ -403,8 +413,8 @@ module dei_sequencer
     load_scale <= sbase_copy[layer];
   end
 
-  assign seg_layer  = layer;
-  assign seg_pass   = seg == SEG_H1_P1;
+  assign seg_layer  = seg_layer_q;
+  assign seg_pass   = seg_pass_q;
 
   // Taken while seg_start is high, after the previous segment's last scale
   // selection and before the new segment's first.

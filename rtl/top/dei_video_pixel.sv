@@ -13,12 +13,14 @@ module dei_video_pixel
   input  logic                       clk,
 
   // Row and threshold
+  // verilator lint_off UNUSEDSIGNAL
   input  logic                       original,
   input  logic [PIXEL_W-1:0]         threshold,
 
   // Original row
-  input  logic [PIXEL_W-1:0]         cur_luma,
-  input  logic [PIXEL_W-1:0]         cur_chroma,
+  input  logic [PIXEL_W-1:0]         current_luma,
+  input  logic [PIXEL_W-1:0]         current_chroma,
+  // verilator lint_on UNUSEDSIGNAL
 
   // Interpolated row, columns C - 1, C and C + 1 in elements 0 to 2
   input  logic [PIXEL_W-1:0]         prev_luma,
@@ -31,7 +33,8 @@ module dei_video_pixel
   input  logic [PIXEL_W-1:0]         below_chroma,
 
   // Results, three cycles after the inputs. The last four exist only with
-  // FEATURES and read zero without.
+  // FEATURES and read zero without. The direction d* is 2'b11 for -1, 2'b00
+  // for 0 and 2'b01 for +1.
   output logic [PIXEL_W-1:0]         luma,
   output logic [PIXEL_W-1:0]         chroma,
   output logic [PIXEL_W-1:0]         weave_luma,
@@ -68,9 +71,7 @@ module dei_video_pixel
 
   function automatic logic [PIXEL_W-1:0] mean(input logic [PIXEL_W-1:0] a,
                                               input logic [PIXEL_W-1:0] b);
-    logic [PIXEL_W+1:0] sum;
-    sum = {2'b00, a} + {2'b00, b} + 1'b1;
-    return sum[PIXEL_W:1];
+    return PIXEL_W'(({1'b0, a} + {1'b0, b} + 1'b1) >> 1);
   endfunction
 
   difference_t [2:0]        edge_difference_q;
@@ -94,27 +95,27 @@ module dei_video_pixel
 
   // Original rows pass their own values through the three stages
   logic                     original_2q;
-  logic [PIXEL_W-1:0]       cur_luma_2q;
-  logic [PIXEL_W-1:0]       cur_chroma_2q;
+  logic [PIXEL_W-1:0]       current_luma_2q;
+  logic [PIXEL_W-1:0]       current_chroma_2q;
   logic                     original_q;
 
   if (ORIGINAL_ROWS) begin : u_original
-    logic [PIXEL_W-1:0] cur_luma_q;
-    logic [PIXEL_W-1:0] cur_chroma_q;
+    logic [PIXEL_W-1:0] current_luma_q;
+    logic [PIXEL_W-1:0] current_chroma_q;
 
     always_ff @(posedge clk) begin
       original_q    <= original;
-      cur_luma_q    <= cur_luma;
-      cur_chroma_q  <= cur_chroma;
+      current_luma_q    <= current_luma;
+      current_chroma_q  <= current_chroma;
       original_2q   <= original_q;
-      cur_luma_2q   <= cur_luma_q;
-      cur_chroma_2q <= cur_chroma_q;
+      current_luma_2q   <= current_luma_q;
+      current_chroma_2q <= current_chroma_q;
     end
   end else begin : u_interpolated_only
     assign original_q    = 1'b0;
     assign original_2q   = 1'b0;
-    assign cur_luma_2q   = '0;
-    assign cur_chroma_2q = '0;
+    assign current_luma_2q   = '0;
+    assign current_chroma_2q = '0;
   end
 
   // ==========================================================================
@@ -153,7 +154,9 @@ module dei_video_pixel
   // Stage 3: edge direction and selection
   // ==========================================================================
 
+  // verilator lint_off UNUSEDSIGNAL
   logic [1:0]               direction_d;
+  // verilator lint_on UNUSEDSIGNAL
   logic [PIXEL_W-1:0]       edge_luma;
 
   always_comb begin
@@ -171,8 +174,8 @@ module dei_video_pixel
 
   always_ff @(posedge clk) begin
     if (original_2q) begin
-      luma   <= cur_luma_2q;
-      chroma <= cur_chroma_2q;
+      luma   <= current_luma_2q;
+      chroma <= current_chroma_2q;
     end else begin
       luma   <= moving_q ? edge_luma : weave_luma_2q;
       chroma <= moving_q ? vertical_chroma_2q : weave_chroma_2q;
@@ -187,7 +190,7 @@ module dei_video_pixel
       motion     <= motion_q;
       moving     <= moving_q;
       direction  <= direction_d;
-      weave_luma <= original_2q ? cur_luma_2q : weave_luma_2q;
+      weave_luma <= original_2q ? current_luma_2q : weave_luma_2q;
     end
   end else begin : u_no_features
     assign motion     = '0;

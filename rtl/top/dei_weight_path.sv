@@ -41,7 +41,8 @@ module dei_weight_path
 );
 
   localparam int ROWS      = 2;
-  localparam int ROW_TILES = BANDS / ROWS;
+  localparam int PAIRS     = BANDS / 2;
+  localparam int ROW_PAIRS = PAIRS / ROWS;
   localparam int Q_W       = COLUMNS * SCALE_W;
 
   // ==========================================================================
@@ -137,26 +138,33 @@ module dei_weight_path
   assign slot_word = tag_valid[2] && !tag_scale[2];
 
   // ==========================================================================
-  // Slot broadcast, two stages, one copy per tile row
+  // Slot broadcast, two stages
   // ==========================================================================
 
+  // The first stage has a copy for each tile row and the second one for each
+  // pair of neighbouring tiles, so that each copy lies halfway along its
+  // stretch of the route.
   logic                st1_load [ROWS];
   logic [SLOT_W-1:0]   st1_slot [ROWS];
   logic [WEIGHT_W-1:0] st1_data [ROWS];
-  logic                st2_load [ROWS];
-  logic [SLOT_W-1:0]   st2_slot [ROWS];
-  logic [WEIGHT_W-1:0] st2_data [ROWS];
+  logic                st2_load [PAIRS];
+  logic [SLOT_W-1:0]   st2_slot [PAIRS];
+  logic [WEIGHT_W-1:0] st2_data [PAIRS];
 
   always_ff @(posedge gclk) begin
     if (!core_rst_n) begin
       for (int r = 0; r < ROWS; r++) begin
         st1_load[r] <= 1'b0;
-        st2_load[r] <= 1'b0;
+      end
+      for (int p = 0; p < PAIRS; p++) begin
+        st2_load[p] <= 1'b0;
       end
     end else begin
       for (int r = 0; r < ROWS; r++) begin
         st1_load[r] <= slot_word;
-        st2_load[r] <= st1_load[r];
+      end
+      for (int p = 0; p < PAIRS; p++) begin
+        st2_load[p] <= st1_load[p / ROW_PAIRS];
       end
     end
   end
@@ -167,19 +175,22 @@ module dei_weight_path
         st1_slot[r] <= tag_slot[2];
         st1_data[r] <= {rdata1, rdata0};
       end
-      if (st1_load[r]) begin
-        st2_slot[r] <= st1_slot[r];
-        st2_data[r] <= st1_data[r];
+    end
+    for (int p = 0; p < PAIRS; p++) begin
+      if (st1_load[p / ROW_PAIRS]) begin
+        st2_slot[p] <= st1_slot[p / ROW_PAIRS];
+        st2_data[p] <= st1_data[p / ROW_PAIRS];
       end
     end
   end
 
   // ==========================================================================
-  // Requantization settings, two stages, one copy per tile row
+  // Requantization settings, two stages
   // ==========================================================================
 
   // The scale of a result is chosen in cycle 5 after its last read, by the
-  // pass of the step that made that read, eight cycles before.
+  // pass of the step that made that read, eight cycles before. The stages
+  // are copied as the slot broadcast's are.
   logic [255:0]       scale_word;
   logic [1:0]         pass_delay [8];
   logic [1:0]         q_pass;
@@ -187,10 +198,10 @@ module dei_weight_path
   logic [SHIFT_W-1:0] q1_shift [ROWS];
   logic               q1_relu  [ROWS];
   logic [COLUMNS-1:0] q1_sat4  [ROWS];
-  logic [Q_W-1:0]     q2_scale [ROWS];
-  logic [SHIFT_W-1:0] q2_shift [ROWS];
-  logic               q2_relu  [ROWS];
-  logic [COLUMNS-1:0] q2_sat4  [ROWS];
+  logic [Q_W-1:0]     q2_scale [PAIRS];
+  logic [SHIFT_W-1:0] q2_shift [PAIRS];
+  logic               q2_relu  [PAIRS];
+  logic [COLUMNS-1:0] q2_sat4  [PAIRS];
 
   always_ff @(posedge gclk) begin
     if (tag_valid[2] && tag_scale[2]) begin
@@ -213,10 +224,12 @@ module dei_weight_path
       q1_shift[r] <= q_shift;
       q1_relu[r]  <= q_relu;
       q1_sat4[r]  <= q_sat4[q_pass * COLUMNS +: COLUMNS];
-      q2_scale[r] <= q1_scale[r];
-      q2_shift[r] <= q1_shift[r];
-      q2_relu[r]  <= q1_relu[r];
-      q2_sat4[r]  <= q1_sat4[r];
+    end
+    for (int p = 0; p < PAIRS; p++) begin
+      q2_scale[p] <= q1_scale[p / ROW_PAIRS];
+      q2_shift[p] <= q1_shift[p / ROW_PAIRS];
+      q2_relu[p]  <= q1_relu[p / ROW_PAIRS];
+      q2_sat4[p]  <= q1_sat4[p / ROW_PAIRS];
     end
   end
 
@@ -226,13 +239,13 @@ module dei_weight_path
 
   always_comb begin
     for (int k = 0; k < BANDS; k++) begin
-      tile_wt_load[k] = st2_load[k / ROW_TILES];
-      tile_wt_slot[k] = st2_slot[k / ROW_TILES];
-      tile_wt_data[k] = st2_data[k / ROW_TILES];
-      tile_q_scale[k] = q2_scale[k / ROW_TILES];
-      tile_q_shift[k] = q2_shift[k / ROW_TILES];
-      tile_q_relu[k]  = q2_relu[k / ROW_TILES];
-      tile_q_sat4[k]  = q2_sat4[k / ROW_TILES];
+      tile_wt_load[k] = st2_load[k / 2];
+      tile_wt_slot[k] = st2_slot[k / 2];
+      tile_wt_data[k] = st2_data[k / 2];
+      tile_q_scale[k] = q2_scale[k / 2];
+      tile_q_shift[k] = q2_shift[k / 2];
+      tile_q_relu[k]  = q2_relu[k / 2];
+      tile_q_sat4[k]  = q2_sat4[k / 2];
     end
   end
 

@@ -37,6 +37,10 @@ module dei_window_buffer
   // Banks
   // ==========================================================================
 
+  // Beat b of line l lies in bank 0 at word 10l + b for the previous field
+  // and at word 140 + 10(l >> 1) + b for the current field's even lines, and
+  // in bank 1 likewise for the next field and the current field's odd lines.
+  // Bits 127 to 120 of a word are zero.
   for (genvar sel = 0; sel < 2; sel++) begin : u_buffer
     for (genvar bank = 0; bank < 2; bank++) begin : u_bank
       logic       write_hit;

@@ -7,3 +7,4 @@
 ../../rtl/top/dei_feature.sv
 ../../rtl/top/dei_fallback.sv
 ../../rtl/top/dei_vout.sv
+../../rtl/top/dei_vout_link.sv

@@ -1,6 +1,6 @@
 // ============================================================================
 // tb_video_path.sv
-// Receiver to output unit against the reference model
+// Receiver to output unit against the bench reference
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -465,13 +465,11 @@ module tb_video_path;
 
   // S read, three cycles
   logic [ACT_W-1:0] s_pipe [3];
-  logic [2:0]       s_valid_pipe;
 
   always @(posedge clk) begin
     s_pipe[0]    <= out_s_re ? s_image[out_s_bank][out_s_addr] : {ACT_W{1'b1}};
     s_pipe[1]    <= s_pipe[0];
     s_pipe[2]    <= s_pipe[1];
-    s_valid_pipe <= {s_valid_pipe[1:0], out_s_re};
     if (out_s_re && !s_busy) begin
       fail("S read outside output");
     end

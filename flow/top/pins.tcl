@@ -41,17 +41,9 @@ set_io_pin_constraint -pin_names [ports_matching {clk aclk rst_n aresetn}] \
 set_io_pin_constraint -pin_names [ports_matching {axil_* irq}] \
   -region [format "top:%.3f-%.3f" $corner_keepout $clock_west]
 
-# The chains of the lower tile row enter and leave on the south edge, at the
-# pin edge of their tiles. All other test pins may take any place on the
-# north edge, so that each chain's ports land over its ends.
-set south_chains {}
-for {set chain $south_chain_first} {$chain <= $south_chain_last} {incr chain} {
-  lappend south_chains "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"
-}
-set south_test [ports_matching $south_chains]
-set north_test [lmap name [ports_matching {scan_*}] {expr {$name in $south_test ? [continue] : $name}}]
-set_io_pin_constraint -pin_names $south_test -region bottom:*
-set_io_pin_constraint -pin_names $north_test -region top:*
+# Test pins may take any place on the north edge, so that each chain's ports
+# land over its ends.
+set_io_pin_constraint -pin_names [ports_matching {scan_*}] -region top:*
 
 # Every port must have a side
 set sided [ports_matching {vin_* vout_* clk aclk rst_n aresetn axil_* irq scan_*}]

@@ -32,6 +32,19 @@ source [file join [file dirname [info script]] pins.tcl]
 # Placement
 # ------------------------------------------------------------------------------
 
+# The tiles' own chains join pins on the north edge to the pin edges of the
+# tiles, the lower row's straight across the array, which only the top signal
+# layer crosses and where no buffer can stand. Their nets keep to that layer
+# and are left unbuffered, because the repairs would lead them round the
+# array and make them slower.
+set tile_chain_ports {}
+for {set chain 0} {$chain < $tile_chains} {incr chain} {
+  lappend tile_chain_ports "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"
+}
+set tile_chain_nets [get_nets -of_objects [get_ports $tile_chain_ports]]
+set_net_routing -layers $chain_layer $tile_chain_nets
+set_dont_touch $tile_chain_nets
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # The column regions guided global placement only, so that repair buffers and

@@ -10,11 +10,11 @@
 # Outline
 # ------------------------------------------------------------------------------
 
-set die_width       561.168   ;# 1299 x 0.432, 2:1
-set die_height      280.530   ;# 1039 rows
+set die_width       551.664   ;# 1277 x 0.432, 2:1
+set die_height      275.940   ;# 1022 rows
 set core_margin     1.080     ;# four rows and twenty sites
 set utilization     0.62      ;# cells, SRAMs and tiles over the core
-set cell_growth     0.85      ;# taps, repair and clock tree after the floorplan
+set cell_growth     0.50      ;# taps, repair and clock tree after the floorplan
 
 # ------------------------------------------------------------------------------
 # Tile array
@@ -69,12 +69,10 @@ set tap_distance    25
 
 # Units held in their column by a region during global placement, as
 # patterns on instance names. The regions are removed before repair, so that
-# new buffers may go anywhere. The output unit works beside the fallback in
-# the west column, and the port end of its link holds the east column.
-set west_units {
-  u_vin.* u_window_buffer.* u_feature.* u_fallback.* u_vout.*
-  u_vout_link.send_* u_vout_link.credits_q* u_vout_link.credit_back_q*
-}
+# new buffers may go anywhere. The port end of the output link holds the east
+# column. The video units stay free, because holding them in the west column
+# doubled the wire length and overfilled the routes out of it.
+set west_units {}
 set east_units {
   u_vout_link.arrive_* u_vout_link.buffer_q* u_vout_link.write_ptr_q*
   u_vout_link.read_ptr_q* u_vout_link.stored_q* u_vout_link.valid_q*
@@ -97,16 +95,14 @@ set pin_ver_layers  {M5 M7}
 set clock_span      24.0      ;# north edge around the die's centre
 set corner_keepout  6.0
 
-# Chains of the lower tile row (tiles 4 to 7), whose ports take the south edge
-set south_chain_first 8
-set south_chain_last  15
-
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
 set signal_layers   M2-M7
 set clock_layers    M4-M7
+set chain_layer     M7        ;# tiles' scan chain ports, over the array
+set tile_chains     16
 
 # ------------------------------------------------------------------------------
 # Power grid

@@ -1,0 +1,11 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,util_pct,cells,note
+top_place_01,dei_top,place,-939.0,-268078.7,,1.36,,64,,tile views; no timing repair at placement
+top_place_02,dei_top,place,-234.6,-21666.8,,,,64,,setup repair with 10 ps margin at placement
+top_place_03,dei_top,place,-19.6,-196.6,,7.25,,68,142182,output link; copies; bank-end F0 registers; west region
+top_place_04,dei_top,place,-148.9,-75196.7,,5.08,,64,178867,die 561.168 x 280.530; west region overfills routes
+top_place_05,dei_top,place,4.4,0.0,,1.30,,60,105866,west region dropped
+top_place_06,dei_top,place,-24.8,-24.8,,1.34,,62,,die 551.664 x 275.940; vin ready takes the tile end in one cycle
+top_place_07,dei_top,place,37.2,0.0,,1.31,,62,,receiver takes the tile end from its own register
+top_place_08,dei_top,place,-77.6,-240.9,,1.31,,62,,chain ports back on the north edge
+top_place_09,dei_top,place,-67.4,-233.2,,1.32,,62,,chain port nets held to M7
+top_place_10,dei_top,place,42.5,0.0,23.7,1.40,,62,104926,chain port nets on M7 without buffers

@@ -24,16 +24,19 @@ EQUIV_TOP_ENV  = $(EQUIV_ENV) DESIGN_TOP=dei_top RTL_FILES="$(TOP_RTL)" \
                  EQUIV_LIBS="$(LIBS_SS) $(TOP_MACRO_LIBS)" \
                  EQUIV_JOB=tools/equiv/dei_top.yaml EQUIV_STAGES=$(BUILD)/top/1_synth/stages
 
-# One gate of the requantizer's multiplier in the tile, and of the motion
-# threshold compare in the top, is made an OR
-EQUIV_TILE_FAULT := g_column[0].u_requant.low_low[5]
-EQUIV_TOP_FAULT  := u_feature.core_moving
+# One gate in the input cone of a named register is given another function:
+# in the tile an AND of the requantizer's scale product, in the top an AND of
+# the AXI4-Lite read multiplexer. A gate on the feature map's motion channel
+# gave no answer within the budget (exit 2), because the fault shows only
+# after a whole window has been received.
+EQUIV_TILE_FAULT := --register 'g_column[0].u_requant.low_low[5]' --from-cell AND2x --to-cell OR2x
+EQUIV_TOP_FAULT  := --register 'u_control.axil_rdata[3]' --from-cell AND4x --to-cell OR4x
 
 .PHONY: equiv-tile equiv-tile-synth equiv-tile-route equiv-top equiv-top-synth equiv-top-place
 .PHONY: equiv-faults equiv-tile-fault equiv-top-fault
 
 equiv-tile: equiv-tile-synth equiv-tile-route
-equiv-top: equiv-top-place
+equiv-top: equiv-top-synth equiv-top-place
 
 # ------------------------------------------------------------------------------
 # Tile
@@ -64,12 +67,12 @@ equiv-faults: equiv-tile-fault equiv-top-fault
 
 equiv-tile-fault: $(BUILD)/tile/views/dei_tile_ss.lib
 	@mkdir -p $(EQUIV_BUILD)
-	@$(EQUIV_BREAK) $(EQUIV_TILE_ROUTE) $(EQUIV_BUILD)/dei_tile_fault.v --register '$(EQUIV_TILE_FAULT)'
+	@$(EQUIV_BREAK) $(EQUIV_TILE_ROUTE) $(EQUIV_BUILD)/dei_tile_fault.v $(EQUIV_TILE_FAULT)
 	@env $(EQUIV_TILE_ENV) EQUIV_EXPECT=different $(EQUIV_PROVE) "dei_tile routed with one gate changed" \
 	    $(EQUIV_BUILD)/tile_fault $(EQUIV_BUILD)/dei_tile_fault.v
 
 equiv-top-fault: $(BUILD)/top/4_place.odb
 	@mkdir -p $(EQUIV_BUILD)
-	@$(EQUIV_BREAK) $(EQUIV_TOP_PLACE) $(EQUIV_BUILD)/dei_top_fault.v --register '$(EQUIV_TOP_FAULT)'
+	@$(EQUIV_BREAK) $(EQUIV_TOP_PLACE) $(EQUIV_BUILD)/dei_top_fault.v $(EQUIV_TOP_FAULT)
 	@env $(EQUIV_TOP_ENV) EQUIV_EXPECT=different $(EQUIV_PROVE) "dei_top placed with one gate changed" \
 	    $(EQUIV_BUILD)/top_fault $(EQUIV_BUILD)/dei_top_fault.v

@@ -77,7 +77,7 @@ cp -r "$EQUIV_STAGES" "$work/in/stages"
   echo "log_file: eqcheck.log"
   echo "threads: $threads"
   echo "budget_wall_s: $budget"
-  grep -v "^#" "$EQUIV_JOB"
+  cat "$EQUIV_JOB"
 } > "$work/job.yaml"
 
 # ------------------------------------------------------------------------------
@@ -132,7 +132,7 @@ report=$work/report.json
 if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
   fail "no answer within $((budget + 300)) s, see $work/run.log"
 elif [ "$checked" -ne 0 ]; then
-  fail "eqcheck exited $status, $(echo "$summary" | paste -sd ' '), see $work/run.log ($took)"
+  fail "eqcheck exited $status, $(echo "$summary" | paste -sd ';' | sed 's/;/; /g'), see $work/run.log ($took)"
 elif [ "$expect" = equivalent ] && [ "$status" -eq 0 ]; then
   echo "EQUIV PASS: $label equals the RTL, $summary ($took)"
 elif [ "$expect" = different ] && [ "$status" -eq 1 ]; then

@@ -25,3 +25,69 @@ help:
 	@echo "Tile checks: tile-check tile-equiv tile-picture tile-early"
 	@echo "All of the tile: tile, and tile-clean to start again"
 	@echo "Top stages: as flow/top/top.mk lists them"
+
+# ==============================================================================
+# Top-level floorplan check
+# ==============================================================================
+
+TOP_CHECK_DEF ?= $(BUILD)/top/4_place.def
+
+.PHONY: top-check
+
+top-check: $(BUILD)/top/4_place.odb flow/check_floorplan.tcl flow/top/floorplan_rules.tcl
+	env LAYOUT_DEF=$(TOP_CHECK_DEF) EXTRA_LEFS="$(MACRO_LEFS) $(TILE_LEF)" RULES=flow/top/floorplan_rules.tcl \
+	    FLOW_SCRIPTS="flow/top/settings.tcl flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/place.tcl" \
+	    $(OPENROAD) flow/check_floorplan.tcl
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+CI_OUT  := $(BUILD)/ci
+CI_JOBS ?= 8
+
+.PHONY: ci ci-model ci-function ci-tile ci-top
+
+ci: ci-model ci-function ci-tile ci-top
+	@echo "CI PASS"
+
+# Reference model and bank schedule
+ci-model:
+	python3 model/test_model.py
+	python3 model/dei_schedule.py
+
+# Specification lock, design, bench and mutants at both levels
+ci-function:
+	signoff run signoff/dei_tile.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/tile_function
+	signoff run signoff/dei_top.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/top_function
+	$(MAKE) four-state
+
+# The tile to GDS and views, with its checks
+ci-tile:
+	$(MAKE) tile
+	python3 flow/check_slack.py dei_tile place $(BUILD)/tile/reports/4_place/worst_slack.rpt
+	python3 flow/check_slack.py dei_tile route $(BUILD)/tile/reports/6_route/worst_slack.rpt --hold \
+	    --drc $(BUILD)/tile/reports/6_route/drc.rpt
+	signoff run signoff/dei_tile.toml -j $(CI_JOBS) --early $(BUILD)/tile/4_place.def --out $(CI_OUT)/tile_early
+	$(MAKE) equiv-tile scan-shift-tile
+
+# The top as far as its flow goes, with its checks
+ci-top: ci-tile
+	$(MAKE) top top-check
+	python3 flow/check_slack.py dei_top place $(BUILD)/top/reports/4_place/worst_slack.rpt
+	signoff run signoff/dei_top.toml -j $(CI_JOBS) --early $(BUILD)/top/4_place.def --out $(CI_OUT)/top_early
+	$(MAKE) equiv-top scan-shift-top
+
+# ==============================================================================
+# Sign-off of every level from a clean checkout
+# ==============================================================================
+
+.PHONY: signoff
+
+# Every level is judged even when an earlier one fails
+signoff: tile top
+	status=0; \
+	signoff run signoff/dei_tile.toml -j $(CI_JOBS) --out $(BUILD)/signoff/dei_tile || status=1; \
+	signoff run signoff/dei_top.toml -j $(CI_JOBS) --out $(BUILD)/signoff/dei_top || status=1; \
+	$(MAKE) four-state scan-shift-tile scan-shift-top || status=1; \
+	exit $$status

@@ -48,7 +48,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.u_tile[0].u_tile",
-    "plusargs": ["+test=workload", "+test=extremes"]
+    "plusargs": ["+test=workload", "+test=extremes", "+test=complement", "+test=parity", "+test=stalls +seed=1"]
   },
   "spec": "doc/specification.rst",
   "model": null,

@@ -411,3 +411,40 @@ The block has a functional mode (func) and a scan shift mode (shift), with
 full scan. In shift the tester drives ``clk`` and ``aclk`` at 100 MHz.
 ``scan_mode`` holds the resets inactive and the clock gates open, and
 ``scan_en`` selects shift. Chains are kept per clock domain.
+
+Floorplan
+=========
+
+Both levels are sized from their first synthesis. The tile is 102.87 x
+68.58 um (1.5:1), with 69.6% of its core filled once its flip-flops are scan
+flip-flops, every signal pin on its north edge on M5, and power pins on M6.
+The top is 551.664 x 275.940 um (2:1), with 62% of its core filled by cells,
+SRAMs and tiles. Its derivation, the regions of the die and the place and
+orientation of every macro are given in the Casiquiare-DEI top-level
+floorplan, sections Floorplan, Sizes and margins, and Macros.
+
+The table summarizes the regions of the top.
+
+============== ===============================================================
+Region         Contents
+============== ===============================================================
+Tile array     2 x 4 tiles in snake band order, channels of 8.64 um; bands 0
+               to 3 in the upper row with their pin edge north, bands 7 to 4
+               in the lower row, mirrored, with their pin edge south
+North stripe   A, B and S banks and feeders of bands 0 to 3, weight broadcast,
+               clock root under the clock pins
+South stripe   A, B and S banks and feeders of bands 7 to 4, output unit
+West column    four window banks and two weight memories, receiver, feature
+               unit, fallback, control and sequencer
+East column    port end of the output link
+============== ===============================================================
+
+Video input pins lie on the west edge, video output pins on the east, and
+control, clock, reset and test pins on the north. The tile routes on M1 to
+M6. The top routes signals up to M7, over the tiles too, and uses M8 and M9
+for power only, fed from the SoC's bumps on the M9 straps.
+
+Each stage of the network crosses at most one tile's width between registers:
+every tile input is driven from a register of the top and every tile output
+is registered on arrival, and the weight broadcast passes two register stages
+from the west column with one copy for each pair of tiles.

@@ -9,3 +9,4 @@ top_place_07,dei_top,place,37.2,0.0,,1.31,,62,,receiver takes the tile end from 
 top_place_08,dei_top,place,-77.6,-240.9,,1.31,,62,,chain ports back on the north edge
 top_place_09,dei_top,place,-67.4,-233.2,,1.32,,62,,chain port nets held to M7
 top_place_10,dei_top,place,42.5,0.0,23.7,1.40,,62,104926,chain port nets on M7 without buffers
+tile_route_01,dei_tile,route,15.1,0.0,3.6,,0,75.0,27125,first full tile pass; sign-off timing at SS and FF; scan_out[0] lacked a port buffer in the first routed sign-off

@@ -48,6 +48,7 @@ A whole sign-off run of the routed tile then gave these lines:
 The gate-level simulation failed on an assertion of the new output link in
 the top's RTL, which checked a buffer's room from the random start state
 before the reset had acted; the assertion was removed. The mutant run used
-the bench before its complement case and short-reset tests, and the bench's
-clock-gate survivor is now held by the test-mode input at 0. Neither was run
-again before this record.
+only two bench runs at the tile's level. With the complement, parity and stall
+runs added and the test-mode input held at 0, a mutant run of its own then
+caught 28 of 30 over all modules and 18 of 20 in control logic. The
+gate-level simulation was not run again before this record.

@@ -34,7 +34,7 @@ with ideal clocks, and the throughput from the testbench's workload run.
 | Clock insertion | clk 650 ps, aclk 765 ps across the hierarchy | tile alone 234 ps (SS) | no clock tree yet |
 | DRC and LVS | no error beyond a stock block's | clean | not run |
 | Equivalence | netlist equal to RTL | synthesized and routed proved | synthesized and placed proved |
-| Mutants | 85% of 30, 70% of 20 in control | run before the last bench changes: 25 of 30 | 27 of 30, 20 of 20 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 27 of 30, 20 of 20 |
 | Coverage | 90% of lines and branches | from RTL freeze on; not run | not run |
 
 ## Status
@@ -42,7 +42,7 @@ with ideal clocks, and the throughput from the testbench's workload run.
 The design is not signed off. The RTL, the testbench, the reference model,
 the constraints and the floorplans are complete at full size. The tile runs
 from RTL to a routed, DRC- and LVS-clean GDS and passes sign-off's timing,
-clock, IR, DRC and LVS checks; its gate-level simulation and mutant checks are
+clock, IR, DRC and LVS checks; its gate-level simulation check is
 open. The top is synthesized and placed with timing met at placement; its clock
 tree, routing, GDS and whole sign-off are the next work, as `signoff/pending`
 lists. Coverage, idle power, clock insertion across the hierarchy and flat

@@ -26,9 +26,9 @@ EQUIV_TOP_ENV  = $(EQUIV_ENV) DESIGN_TOP=dei_top RTL_FILES="$(TOP_RTL)" \
 
 # One gate in the input cone of a named register is given another function:
 # in the tile an AND of the requantizer's scale product, in the top an AND of
-# the AXI4-Lite read multiplexer. A gate on the feature map's motion channel
-# gave no answer within the budget (exit 2), because the fault shows only
-# after a whole window has been received.
+# the AXI4-Lite read multiplexer. In the top, a gate on the feature map's
+# motion channel and one on the output clamp each ended with no answer at the
+# budget (exit 2), which fails the proof but does not name the gate.
 EQUIV_TILE_FAULT := --register 'g_column[0].u_requant.low_low[5]' --from-cell AND2x --to-cell OR2x
 EQUIV_TOP_FAULT  := --register 'u_control.axil_rdata[3]' --from-cell AND4x --to-cell OR4x
 

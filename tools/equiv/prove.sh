@@ -10,7 +10,7 @@
 set -uo pipefail
 
 label=$1
-work=$(realpath -m "$2")
+work=$(realpath -m "$2") || exit 1
 netlist=$3
 
 threads=${THREADS:-4}
@@ -21,6 +21,11 @@ fail() {
   echo "EQUIV FAIL: $label, $*"
   exit 1
 }
+
+case "$work" in
+  */equiv/*) ;;
+  *) fail "the work folder $work is not under an equiv folder" ;;
+esac
 
 for file in "$netlist" "$EQUIV_JOB" "$EQUIV_STAGES/hints.lec" $RTL_FILES $EQUIV_LIBS; do
   [ -f "$file" ] || fail "missing $file"
@@ -59,6 +64,8 @@ fi
 python3 "$(dirname "$0")/remove_ports.py" "$netlist" "$work/in/net.v" $EQUIV_REMOVE_PORTS \
   > "$work/ports.log" 2>&1 || fail "$(tail -1 "$work/ports.log")"
 
+# Synthesis's stages guide the search. Without them the routed tile left 128
+# points undecided after 300 s, against 17 s with them.
 cp -r "$EQUIV_STAGES" "$work/in/stages"
 
 # ------------------------------------------------------------------------------

@@ -59,7 +59,9 @@ design, bench and mutant checks at both levels, the four-state reset check,
 the tile's flow to GDS with its floorplan, slack, early sign-off, equivalence
 and scan shift checks, and the top's flow through placement with the same
 checks. `make help` lists the stages of each level, and each stage keeps its
-database under `build/`.
+database under `build/`. `make signoff` builds every level and runs the whole
+sign-off of each with the project's own checks; what it still fails on is
+listed, with its figure, in `signoff/pending`.
 
 The project needs the installed synthesis, layout, simulation and
 equivalence tools (their versions and the step each runs are in

@@ -24,6 +24,10 @@ export SYNTH_LATE_DERATE  := 1.10
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH         = gatesyn $(SYNTH_SCRIPT)
 
+# The line of a synthesis log that gives cells, registers, area and the
+# estimated slack
+SYNTH_SUMMARY = grep -h "FLOW-040"
+
 # ------------------------------------------------------------------------------
 # Place and route
 # ------------------------------------------------------------------------------

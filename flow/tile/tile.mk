@@ -30,7 +30,7 @@ $(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/com
 	env $(TILE_ENV) RTL_FILES="$(TILE_RTL)" SDC_FILE=$(TILE_SDC) SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	    SYNTH_DONT_USE="$(DONT_USE) $(SYNTH_EXTRA_DONT_USE)" SYNTH_OUT=$(TILE_BUILD)/1_synth \
 	    $(SYNTH) > $(TILE_LOGS)/1_synth.log 2>&1 || { tail -20 $(TILE_LOGS)/1_synth.log; exit 1; }
-	@grep -h "FLOW-040" $(TILE_LOGS)/1_synth.log || true
+	@$(SYNTH_SUMMARY) $(TILE_LOGS)/1_synth.log || true
 
 # ------------------------------------------------------------------------------
 # 2 Floorplan: outline, scan flops, taps and pins

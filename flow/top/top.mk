@@ -43,7 +43,7 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TILE_LIB_SS)
 	    LIBS_SS="$(LIBS_SS) $(TOP_MACRO_LIBS)" \
 	    SYNTH_DONT_USE="$(DONT_USE) $(SYNTH_EXTRA_DONT_USE)" SYNTH_OUT=$(TOP_BUILD)/1_synth \
 	    $(SYNTH) > $(TOP_LOGS)/1_synth.log 2>&1 || { tail -20 $(TOP_LOGS)/1_synth.log; exit 1; }
-	@grep -h "FLOW-040" $(TOP_LOGS)/1_synth.log || true
+	@$(SYNTH_SUMMARY) $(TOP_LOGS)/1_synth.log || true
 
 # ------------------------------------------------------------------------------
 # Constraints read against the netlist

@@ -51,4 +51,10 @@ before the reset had acted; the assertion was removed. The mutant run used
 only two bench runs at the tile's level. With the complement, parity and stall
 runs added and the test-mode input held at 0, a mutant run of its own then
 caught 28 of 30 over all modules and 18 of 20 in control logic. The
-gate-level simulation was not run again before this record.
+gate-level simulation was run again and failed in every run from the seed2
+and all-ones start states, this time on assertions of the engine's banks and
+the feature unit in the top's RTL, at the first clock edges, before the
+synchronized reset has acted. The runs from the other two random starts pass.
+A scratch copy that disabled the assertions at time 0 alone still failed at
+the first edge, so the assertions need a guard that holds from any start
+state.

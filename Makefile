@@ -12,6 +12,26 @@ OPENROAD        := openroad -threads $(THREADS) -no_splash -no_init -exit
 .DEFAULT_GOAL   := help
 .DELETE_ON_ERROR:
 
+# ==============================================================================
+# Content stamps
+# ==============================================================================
+
+# Each stage depends on a stamp of its inputs, which is rewritten only when
+# their content changes, so that a fresh checkout or a touched file redoes no
+# stage. $(call stamp,NAME,FILES) names the stamp and defines its rule.
+STAMPS := $(BUILD)/stamps
+
+.PHONY: FORCE
+
+define stamp_rule
+$(STAMPS)/$(1).md5: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+stamp = $(eval $(call stamp_rule,$(1),$(2)))$(STAMPS)/$(1).md5
+
 include tools/tools.mk
 include flow/common/platform.mk
 include $(sort $(filter-out tools/tools.mk,$(wildcard tools/*.mk)))

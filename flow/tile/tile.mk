@@ -25,7 +25,7 @@ tile: tile-gds tile-views tile-equiv tile-check tile-picture
 
 tile-synth: $(TILE_NETLIST)
 
-$(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/common/platform.mk
+$(TILE_NETLIST): $(call stamp,tile_synth,$(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/common/platform.mk)
 	@mkdir -p $(TILE_BUILD)/1_synth $(TILE_LOGS)
 	env $(TILE_ENV) RTL_FILES="$(TILE_RTL)" SDC_FILE=$(TILE_SDC) SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	    SYNTH_DONT_USE="$(DONT_USE) $(SYNTH_EXTRA_DONT_USE)" SYNTH_OUT=$(TILE_BUILD)/1_synth \
@@ -38,8 +38,8 @@ $(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/com
 
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
 
-$(TILE_BUILD)/2_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC) flow/tile/floorplan.tcl flow/common/scan_swap.tcl \
-                               flow/common/read_libraries.tcl
+$(TILE_BUILD)/2_floorplan.odb: $(call stamp,tile_floorplan,$(TILE_NETLIST) $(TILE_SDC) flow/tile/floorplan.tcl \
+                                 flow/common/scan_swap.tcl flow/common/read_libraries.tcl)
 	@mkdir -p $(TILE_LOGS)
 	env $(TILE_ENV) SYNTH_NETLIST=$(TILE_NETLIST) STAGE_OUT=$(TILE_BUILD)/2_floorplan \
 	    $(PNR) -log $(TILE_LOGS)/2_floorplan.log flow/tile/floorplan.tcl > /dev/null
@@ -50,7 +50,7 @@ $(TILE_BUILD)/2_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC) flow/tile/floorplan.t
 
 tile-pdn: $(TILE_BUILD)/3_pdn.odb
 
-$(TILE_BUILD)/3_pdn.odb: $(TILE_BUILD)/2_floorplan.odb flow/tile/pdn.tcl
+$(TILE_BUILD)/3_pdn.odb: $(call stamp,tile_pdn,$(TILE_BUILD)/2_floorplan.odb flow/tile/pdn.tcl)
 	env $(TILE_ENV) STAGE_IN=$(TILE_BUILD)/2_floorplan STAGE_OUT=$(TILE_BUILD)/3_pdn \
 	    $(PNR) -log $(TILE_LOGS)/3_pdn.log flow/tile/pdn.tcl > /dev/null
 
@@ -60,8 +60,8 @@ $(TILE_BUILD)/3_pdn.odb: $(TILE_BUILD)/2_floorplan.odb flow/tile/pdn.tcl
 
 tile-place: $(TILE_BUILD)/4_place.odb
 
-$(TILE_BUILD)/4_place.odb: $(TILE_BUILD)/3_pdn.odb $(TILE_SDC) flow/tile/place.tcl flow/common/release_scan_enable.tcl \
-                           $(PNR_HOOK_PLACE_REPORT)
+$(TILE_BUILD)/4_place.odb: $(call stamp,tile_place,$(TILE_BUILD)/3_pdn.odb $(TILE_SDC) flow/tile/place.tcl \
+                             flow/common/release_scan_enable.tcl $(PNR_HOOK_PLACE_REPORT))
 	env $(TILE_ENV) STAGE_IN=$(TILE_BUILD)/3_pdn STAGE_OUT=$(TILE_BUILD)/4_place \
 	    STAGE_REPORTS=$(TILE_REPORTS)/4_place \
 	    $(PNR) -log $(TILE_LOGS)/4_place.log flow/tile/place.tcl > /dev/null
@@ -73,8 +73,8 @@ $(TILE_BUILD)/4_place.odb: $(TILE_BUILD)/3_pdn.odb $(TILE_SDC) flow/tile/place.t
 
 tile-cts: $(TILE_BUILD)/5_cts.odb
 
-$(TILE_BUILD)/5_cts.odb: $(TILE_BUILD)/4_place.odb $(TILE_SDC) flow/tile/cts.tcl flow/common/read_corners.tcl \
-                         flow/common/scan_stitch.tcl
+$(TILE_BUILD)/5_cts.odb: $(call stamp,tile_cts,$(TILE_BUILD)/4_place.odb $(TILE_SDC) flow/tile/cts.tcl \
+                           flow/common/read_corners.tcl flow/common/scan_stitch.tcl)
 	env $(TILE_ENV) STAGE_IN=$(TILE_BUILD)/4_place STAGE_OUT=$(TILE_BUILD)/5_cts \
 	    STAGE_REPORTS=$(TILE_REPORTS)/5_cts \
 	    $(PNR) -log $(TILE_LOGS)/5_cts.log flow/tile/cts.tcl > /dev/null
@@ -86,7 +86,7 @@ $(TILE_BUILD)/5_cts.odb: $(TILE_BUILD)/4_place.odb $(TILE_SDC) flow/tile/cts.tcl
 
 tile-route: $(TILE_BUILD)/6_route.odb
 
-$(TILE_BUILD)/6_route.odb: $(TILE_BUILD)/5_cts.odb $(TILE_SDC) flow/tile/route.tcl
+$(TILE_BUILD)/6_route.odb: $(call stamp,tile_route,$(TILE_BUILD)/5_cts.odb $(TILE_SDC) flow/tile/route.tcl)
 	env $(TILE_ENV) STAGE_IN=$(TILE_BUILD)/5_cts STAGE_OUT=$(TILE_BUILD)/6_route \
 	    STAGE_REPORTS=$(TILE_REPORTS)/6_route \
 	    $(PNR) -log $(TILE_LOGS)/6_route.log flow/tile/route.tcl > /dev/null
@@ -98,7 +98,7 @@ $(TILE_BUILD)/6_route.odb: $(TILE_BUILD)/5_cts.odb $(TILE_SDC) flow/tile/route.t
 
 tile-gds: $(TILE_BUILD)/6_route.gds
 
-$(TILE_BUILD)/6_route.gds: $(TILE_BUILD)/6_route.odb flow/common/gds_merge.py
+$(TILE_BUILD)/6_route.gds: $(call stamp,tile_gds,$(TILE_BUILD)/6_route.odb flow/common/gds_merge.py)
 	env LAYOUT_DEF=$(TILE_BUILD)/6_route.def LAYOUT_GDS=$@ EXTRA_LEFS= EXTRA_GDS= \
 	    klayout -zz -r flow/common/gds_merge.py > $(TILE_LOGS)/gds.log 2>&1 || { tail -5 $(TILE_LOGS)/gds.log; exit 1; }
 
@@ -114,7 +114,7 @@ VIEW_LIBS_ss = $(LIBS_SS)
 VIEW_LIBS_tt = $(LIBS_TT)
 VIEW_LIBS_ff = $(LIBS_FF)
 
-$(TILE_VIEWS)/dei_tile_%.lib: $(TILE_BUILD)/6_route.odb $(TILE_SDC) flow/tile/views.tcl
+$(TILE_VIEWS)/dei_tile_%.lib: $(call stamp,tile_views,$(TILE_BUILD)/6_route.odb $(TILE_SDC) flow/tile/views.tcl)
 	env $(TILE_ENV) STAGE_IN=$(TILE_BUILD)/6_route VIEWS_DIR=$(TILE_VIEWS) \
 	    VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" \
 	    $(PNR) -log $(TILE_LOGS)/views_$*.log flow/tile/views.tcl > /dev/null
@@ -137,7 +137,7 @@ tile-equiv: $(TILE_VIEWS)/dei_tile_ss.lib $(TILE_RTL) $(EQUIV_SCRIPT)
 
 tile-picture: $(TILE_BUILD)/dei_tile_placed.png
 
-$(TILE_BUILD)/dei_tile_placed.png: $(TILE_BUILD)/4_place.odb flow/common/picture.tcl
+$(TILE_BUILD)/dei_tile_placed.png: $(call stamp,tile_picture,$(TILE_BUILD)/4_place.odb flow/common/picture.tcl)
 	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TILE_BUILD)/4_place.def EXTRA_LEFS= PICTURE=$@ \
 	    $(OPENROAD) flow/common/picture.tcl > $(TILE_LOGS)/picture.log 2>&1
 

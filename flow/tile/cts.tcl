@@ -9,6 +9,11 @@
 
 set max_skew      30        ;# ps, port registers must arrive within 30 ps of the mean
 set clock_layer   M5        ;# the tree's trunks are priced as M5 wire
+
+# SLVT buffers took the tree from 250 to 160 ps at the slow corner, which the
+# top's gated branch needs, and cut hold repair from 685 buffers to 300
+set clock_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+                   BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set setup_margin  5         ;# ps
 set hold_margin   5         ;# ps, left for the fast corner's extraction
 
@@ -28,7 +33,7 @@ set_dont_use $::env(DONT_USE)
 # Tree
 # ------------------------------------------------------------------------------
 
-clock_tree_synthesis -max_skew $max_skew
+clock_tree_synthesis -max_skew $max_skew -buf_list $clock_buffers
 
 # ------------------------------------------------------------------------------
 # Chains

@@ -60,7 +60,10 @@ check_placement -verbose
 # Reports
 # ------------------------------------------------------------------------------
 
+# The timer takes the extraction only through SPEF
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(STAGE_OUT).spef
+read_spef $::env(STAGE_OUT).spef
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded > $reports/setup_$corner.rpt
   report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded > $reports/hold_$corner.rpt

@@ -38,10 +38,15 @@ set_propagated_clock [all_clocks]
 # Views
 # ------------------------------------------------------------------------------
 
+# The timer takes the extraction only through SPEF
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $views/dei_tile_$corner.spef
+write_spef $spef
+read_spef $spef
 write_timing_model -library_name dei_tile_$corner -cell_name dei_tile $views/dei_tile_$corner.lib
 
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/dei_tile.lef
   write_verilog $views/dei_tile.v
+  file copy -force $spef $views/dei_tile.spef
 }

@@ -76,6 +76,7 @@ module dei_top
 
   logic win_ready;
   logic busy;
+  logic gate_busy;
   logic wt_wr_req;
 
   dei_clock_reset #(
@@ -87,7 +88,7 @@ module dei_top
     .aresetn    (aresetn),
     .scan_mode  (scan_mode),
     .win_ready  (win_ready),
-    .busy       (busy),
+    .busy       (gate_busy),
     .wt_wr_req  (wt_wr_req),
     .unit_rst_n (unit_rst_n),
     .axi_rst_n  (axi_rst_n),
@@ -389,6 +390,7 @@ module dei_top
     .wt_wr_data     (wt_wr_data),
     .wt_wr_ack      (wt_wr_ack),
     .busy           (busy),
+    .gate_busy      (gate_busy),
     .tile_done      (tile_done),
     .f0_start       (f0_start),
     .f0_buf         (f0_buf),

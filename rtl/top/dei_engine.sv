@@ -32,6 +32,7 @@ module dei_engine
 
   // Status
   output logic                        busy,
+  output logic                        gate_busy,
   output logic                        tile_done,
 
   // Feature unit
@@ -105,6 +106,7 @@ module dei_engine
     .cfg_sat4      (cfg_sat4),
     .wt_wr_req     (wt_wr_req),
     .busy          (busy),
+    .gate_busy     (gate_busy),
     .tile_done     (tile_done),
     .f0_start      (f0_start),
     .f0_buf        (f0_buf),

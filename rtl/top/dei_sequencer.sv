@@ -26,6 +26,7 @@ module dei_sequencer
 
   // Status
   output logic                  busy,
+  output logic                  gate_busy,
   output logic                  tile_done,
 
   // Feature unit
@@ -400,6 +401,17 @@ module dei_sequencer
 
   assign busy      = (state != ST_IDLE) || out_window;
   assign tile_done = out_done && out_window;
+
+  // Copy of busy for the root gate's enable flop, which is clocked ahead of
+  // the tree. It is registered from the next state, so it equals busy in
+  // every cycle, and is placed beside the gate instead of with the state.
+  always_ff @(posedge gclk) begin
+    if (!core_rst_n) begin
+      gate_busy <= 1'b0;
+    end else begin
+      gate_busy <= (state != ST_IDLE) || start || (out_window && !out_done);
+    end
+  end
 
   // ==========================================================================
   // Segment settings

@@ -54,7 +54,7 @@ $(SCAN_CELLS): $(CELL_MODELS)
 # The tile's chains are stitched with its clock tree, so the netlist comes
 # from the routed database (written with the views)
 SCAN_TILE_NETLIST ?= $(BUILD)/tile/views/dei_tile.v
-SCAN_TOP_NETLIST  ?= $(BUILD)/top/4_place.v
+SCAN_TOP_NETLIST  ?= $(BUILD)/top/6_route.v
 SCAN_TRACE        := python3 tb/scan/scan_chains.py
 SCAN_TILE         := $(CHECKS_BUILD)/scan_tile
 SCAN_TOP          := $(CHECKS_BUILD)/scan_top
@@ -89,7 +89,7 @@ scan-shift-tile-faults: $(SCAN_TILE)/chains.json $(SCAN_CELLS)
 	 || { echo "SCAN SHIFT FAULTS FAIL: the broken tile chain got through"; exit 1; }
 
 # ------------------------------------------------------------------------------
-# Scan shift of the placed top, with the routed tile's netlist in each tile
+# Scan shift of the routed top, with the routed tile's netlist in each tile
 # ------------------------------------------------------------------------------
 
 $(SCAN_TOP)/chains.json: $(SCAN_TOP_NETLIST) $(SCAN_TILE)/chains.json tb/scan/scan_chains.py

@@ -13,7 +13,7 @@ EQUIV_BUDGET ?= 600
 EQUIV_TILE_SYNTH := $(BUILD)/tile/1_synth/dei_tile.v
 EQUIV_TILE_ROUTE := $(BUILD)/tile/views/dei_tile.v
 EQUIV_TOP_SYNTH  := $(BUILD)/top/1_synth/dei_top.v
-EQUIV_TOP_PLACE  := $(BUILD)/top/4_place.v
+EQUIV_TOP_ROUTE  := $(BUILD)/top/6_route.v
 
 EQUIV_ENV = THREADS=$(THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_REMOVE_PORTS=scan_out
 
@@ -32,11 +32,11 @@ EQUIV_TOP_ENV  = $(EQUIV_ENV) DESIGN_TOP=dei_top RTL_FILES="$(TOP_RTL)" \
 EQUIV_TILE_FAULT := --register 'g_column[0].u_requant.low_low[5]' --from-cell AND2x --to-cell OR2x
 EQUIV_TOP_FAULT  := --register 'u_control.axil_rdata[3]' --from-cell AND4x --to-cell OR4x
 
-.PHONY: equiv-tile equiv-tile-synth equiv-tile-route equiv-top equiv-top-synth equiv-top-place
+.PHONY: equiv-tile equiv-tile-synth equiv-tile-route equiv-top equiv-top-synth equiv-top-route
 .PHONY: equiv-faults equiv-tile-fault equiv-top-fault
 
 equiv-tile: equiv-tile-synth equiv-tile-route
-equiv-top: equiv-top-synth equiv-top-place
+equiv-top: equiv-top-synth equiv-top-route
 
 # ------------------------------------------------------------------------------
 # Tile
@@ -56,8 +56,8 @@ equiv-tile-route: $(BUILD)/tile/views/dei_tile_ss.lib
 equiv-top-synth: $(EQUIV_TOP_SYNTH)
 	@env $(EQUIV_TOP_ENV) $(EQUIV_PROVE) "dei_top synthesized" $(EQUIV_BUILD)/top_synth $<
 
-equiv-top-place: $(BUILD)/top/4_place.odb
-	@env $(EQUIV_TOP_ENV) $(EQUIV_PROVE) "dei_top placed" $(EQUIV_BUILD)/top_place $(EQUIV_TOP_PLACE)
+equiv-top-route: $(BUILD)/top/6_route.odb
+	@env $(EQUIV_TOP_ENV) $(EQUIV_PROVE) "dei_top routed" $(EQUIV_BUILD)/top_route $(EQUIV_TOP_ROUTE)
 
 # ------------------------------------------------------------------------------
 # Faults that each proof must find
@@ -71,8 +71,8 @@ equiv-tile-fault: $(BUILD)/tile/views/dei_tile_ss.lib
 	@env $(EQUIV_TILE_ENV) EQUIV_EXPECT=different $(EQUIV_PROVE) "dei_tile routed with one gate changed" \
 	    $(EQUIV_BUILD)/tile_fault $(EQUIV_BUILD)/dei_tile_fault.v
 
-equiv-top-fault: $(BUILD)/top/4_place.odb
+equiv-top-fault: $(BUILD)/top/6_route.odb
 	@mkdir -p $(EQUIV_BUILD)
-	@$(EQUIV_BREAK) $(EQUIV_TOP_PLACE) $(EQUIV_BUILD)/dei_top_fault.v $(EQUIV_TOP_FAULT)
-	@env $(EQUIV_TOP_ENV) EQUIV_EXPECT=different $(EQUIV_PROVE) "dei_top placed with one gate changed" \
+	@$(EQUIV_BREAK) $(EQUIV_TOP_ROUTE) $(EQUIV_BUILD)/dei_top_fault.v $(EQUIV_TOP_FAULT)
+	@env $(EQUIV_TOP_ENV) EQUIV_EXPECT=different $(EQUIV_PROVE) "dei_top routed with one gate changed" \
 	    $(EQUIV_BUILD)/top_fault $(EQUIV_BUILD)/dei_top_fault.v

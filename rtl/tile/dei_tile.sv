@@ -188,24 +188,41 @@ module dei_tile
   // Port checks
   // ==========================================================================
 
+  // A simulation may start from random state, which the top's reset
+  // synchronizer passes on for its first three edges, so a random low there
+  // can look like a reset. The checks wait until the reset has been low on
+  // three edges in a row. Only assertions read the flags, and synthesis
+  // drops them.
+  /* verilator lint_off PROCASSINIT */
+  bit [2:0] reset_low  = 3'b000;
+  bit       reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_low <= {reset_low[1:0], !rst_n};
+    if (reset_low == 3'b111) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   weight_slot_range: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     wt_load |-> (wt_slot < SLOT_W'(SLOTS))
   );
 
   control_slot_range: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (ctl_first || ctl_last) |-> (ctl_slot < SLOT_W'(SLOTS))
   );
 
   control_known: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !$isunknown({wt_load, ctl_first, ctl_last})
   );
 
   // acc_capture is high in T+4, the cycle of the requantization settings
   settings_known: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     acc_capture[0] |-> !$isunknown({q_scale, q_shift, q_relu, q_sat4})
   );
 

@@ -133,11 +133,27 @@ module dei_bank
   // One access per bank and cycle (design review R1)
   // ==========================================================================
 
-  a_one_access: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1)
+  // A simulation may start from random state, which the reset synchronizer
+  // passes on for its first three edges, so a random low there can look like
+  // a reset. The checks wait until the reset has been low on three edges in
+  // a row. Only assertions read the flags, and synthesis drops them.
+  /* verilator lint_off PROCASSINIT */
+  bit [2:0] reset_low  = 3'b000;
+  bit       reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge gclk) begin
+    reset_low <= {reset_low[1:0], !core_rst_n};
+    if (reset_low == 3'b111) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_one_access: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
     $onehot0({f0_req, wr_a, rd_a}));
-  b_one_access: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1)
+  b_one_access: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
     $onehot0({mr_b, wr_b, rd_b}));
-  s_one_access: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1)
+  s_one_access: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
     $onehot0({out_re, wr_s, rd_s}));
 
 endmodule

@@ -475,7 +475,35 @@ module dei_control
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (!core_rst_n) wt_wr_ack |-> wt_wr_req);
-  assert property (@(posedge aclk) disable iff (!axi_rst_n) request_pulse |-> !wt_wr_req);
+  // A simulation may start from random state, which the reset synchronizers
+  // pass on for their first three edges, so a random low there can look like
+  // a reset. Each check waits until the reset of its own clock has been low
+  // on three edges in a row. Only assertions read the flags, and synthesis
+  // drops them.
+  /* verilator lint_off PROCASSINIT */
+  bit [2:0] core_reset_low  = 3'b000;
+  bit       core_reset_seen = 1'b0;
+  bit [2:0] axi_reset_low   = 3'b000;
+  bit       axi_reset_seen  = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    core_reset_low <= {core_reset_low[1:0], !core_rst_n};
+    if (core_reset_low == 3'b111) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    axi_reset_low <= {axi_reset_low[1:0], !axi_rst_n};
+    if (axi_reset_low == 3'b111) begin
+      axi_reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!core_rst_n || !core_reset_seen)
+    wt_wr_ack |-> wt_wr_req);
+  assert property (@(posedge aclk) disable iff (!axi_rst_n || !axi_reset_seen)
+    request_pulse |-> !wt_wr_req);
 
 endmodule

@@ -513,34 +513,51 @@ module dei_feeder
 
   assign wr_any = wr_a || wr_b || wr_s;
 
+  // A simulation may start from random state, which the reset synchronizer
+  // passes on for its first three edges, so a random low there can look like
+  // a reset. The checks wait until the reset has been low on three edges in
+  // a row. Only assertions read the flags, and synthesis drops them.
+  /* verilator lint_off PROCASSINIT */
+  bit [2:0] reset_low  = 3'b000;
+  bit       reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge gclk) begin
+    reset_low <= {reset_low[1:0], !core_rst_n};
+    if (reset_low == 3'b111) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The checks look back from the write, so that both simulators run them.
-  // Each looks only at cycles after the reset was released, because the
-  // registers are unknown until the gated clock has seen the reset.
+  // Each looks only at cycles after a reset was seen and released, because
+  // the registers are unknown or random until the gated clock has seen one.
   /* verilator lint_off TICKCOUNT */
 
   // The tile returns a result 12 cycles after ctl_last
-  result_timing: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1)
-    $past(core_rst_n, 12) === 1'b1 |-> tile_res_valid == $past(tile_ctl_last, 12));
+  result_timing: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+    $past(core_rst_n && reset_seen, 12) === 1'b1 |-> tile_res_valid == $past(tile_ctl_last, 12));
 
   // A word is written 14 cycles after the port read of its last activation
-  last_read_span: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1)
-    $past(core_rst_n, 15) === 1'b1 |-> wr_any == ($past(req_last, 14) && $past(word_last, 15)));
+  last_read_span: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+    $past(core_rst_n && reset_seen, 15) === 1'b1
+    |-> wr_any == ($past(req_last, 14) && $past(word_last, 15)));
 
   // and at most 32 cycles after the port read of its first
-  e1_first_span: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1)
-    $past(core_rst_n, 32) === 1'b1 && $past(req_first, 31) && $past(word_first, 32)
+  e1_first_span: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+    $past(core_rst_n && reset_seen, 32) === 1'b1 && $past(req_first, 31) && $past(word_first, 32)
     && $past(sched.layer, 32) == LAYER_E1 |-> wr_any);
-  dn_first_span: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1)
-    $past(core_rst_n, 18) === 1'b1 && $past(req_first, 17) && $past(word_first, 18)
+  dn_first_span: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+    $past(core_rst_n && reset_seen, 18) === 1'b1 && $past(req_first, 17) && $past(word_first, 18)
     && $past(sched.layer, 18) == LAYER_DN |-> wr_any);
-  h1_first_span: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1)
-    $past(core_rst_n, 32) === 1'b1 && $past(req_first, 31) && $past(word_first, 32)
+  h1_first_span: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+    $past(core_rst_n && reset_seen, 32) === 1'b1 && $past(req_first, 31) && $past(word_first, 32)
     && $past(sched.layer, 32) == LAYER_H1 |-> wr_any);
-  d1_first_span: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1)
-    $past(core_rst_n, 18) === 1'b1 && $past(req_first, 17) && $past(word_first, 18)
+  d1_first_span: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+    $past(core_rst_n && reset_seen, 18) === 1'b1 && $past(req_first, 17) && $past(word_first, 18)
     && $past(sched.layer, 18) == LAYER_D1 |-> wr_any);
-  head_first_span: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1)
-    $past(core_rst_n, 18) === 1'b1 && $past(req_first, 17) && $past(word_first, 18)
+  head_first_span: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+    $past(core_rst_n && reset_seen, 18) === 1'b1 && $past(req_first, 17) && $past(word_first, 18)
     && $past(sched.layer, 18) == LAYER_HEAD |-> wr_any);
 
   /* verilator lint_on TICKCOUNT */

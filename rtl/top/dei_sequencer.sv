@@ -413,6 +413,25 @@ module dei_sequencer
     end
   end
 
+  // The check waits until the reset has been low on three edges in a row,
+  // because a simulation may start from random state, which the reset
+  // synchronizer passes on for its first edges. Only the assertion reads the
+  // flags, and synthesis drops them.
+  /* verilator lint_off PROCASSINIT */
+  bit [2:0] reset_low  = 3'b000;
+  bit       reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge gclk) begin
+    reset_low <= {reset_low[1:0], !core_rst_n};
+    if (reset_low == 3'b111) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  gate_copy: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+    gate_busy == busy);
+
   // ==========================================================================
   // Segment settings
   // ==========================================================================

@@ -258,10 +258,26 @@ module dei_vin
   // Checks
   // ==========================================================================
 
+  // A simulation may start from random state, which the reset synchronizer
+  // passes on for its first three edges, so a random low there can look like
+  // a reset. The checks wait until the reset has been low on three edges in
+  // a row. Only assertions read the flags, and synthesis drops them.
+  /* verilator lint_off PROCASSINIT */
+  bit [2:0] reset_low  = 3'b000;
+  bit       reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_low <= {reset_low[1:0], !core_rst_n};
+    if (reset_low == 3'b111) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Checks are immediate assertions on the values before the edge, which
   // both simulators sample alike.
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && reset_seen) begin
       a_take: assert (!win_take || win_ready);
       a_free: assert (!out_done || buffer_state_q[out_done_buf] == BUFFER_BUSY);
       a_fill: assert (!start || buffer_state_q[fill_q] == BUFFER_FREE);

@@ -77,8 +77,24 @@ module dei_vout
     end
   end
 
+  // A simulation may start from random state, which the reset synchronizer
+  // passes on for its first three edges, so a random low there can look like
+  // a reset. The checks wait until the reset has been low on three edges in
+  // a row. Only assertions read the flags, and synthesis drops them.
+  /* verilator lint_off PROCASSINIT */
+  bit [2:0] reset_low  = 3'b000;
+  bit       reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    reset_low <= {reset_low[1:0], !core_rst_n};
+    if (reset_low == 3'b111) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n && reset_seen) begin
       a_start: assert (!(out_start && issuing_q));
     end
   end
@@ -275,7 +291,7 @@ module dei_vout
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && reset_seen) begin
       a_room: assert (!push || stored_q < SKID_COUNT_W'(SKID_DEPTH));
       a_credit: assert (occupancy_q <= SKID_COUNT_W'(SKID_DEPTH));
     end

@@ -33,6 +33,22 @@ module dei_window_buffer
 
   logic [127:0] bank_rdata [2][2];
 
+  // A simulation may start from random state, which the reset synchronizer
+  // passes on for its first three edges, so a random low there can look like
+  // a reset. The checks wait until the reset has been low on three edges in
+  // a row. Only assertions read the flags, and synthesis drops them.
+  /* verilator lint_off PROCASSINIT */
+  bit [2:0] reset_low  = 3'b000;
+  bit       reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_low <= {reset_low[1:0], !core_rst_n};
+    if (reset_low == 3'b111) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Banks
   // ==========================================================================
@@ -77,7 +93,7 @@ module dei_window_buffer
       // fallback serve different tiles, so no two ports meet on one bank.
       // Immediate assertions sample alike in both simulators.
       always_ff @(posedge clk) begin
-        if (core_rst_n) begin
+        if (core_rst_n && reset_seen) begin
           a_write_alone: assert (!(write_hit && (feature_hit || fallback_hit)));
           a_read_alone: assert (!(feature_hit && fallback_hit));
         end

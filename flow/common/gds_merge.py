@@ -3,6 +3,7 @@
 # Routed DEF to GDS with the kit's cell layouts
 # ==============================================================================
 
+import fnmatch
 import os
 import sys
 
@@ -11,6 +12,8 @@ import pya
 tech_file = os.environ["KLAYOUT_TECH"]
 lef_files = os.environ["TECH_LEF"].split() + os.environ["CELL_LEFS"].split() + os.environ.get("EXTRA_LEFS", "").split()
 gds_files = os.environ["CELL_GDS"].split() + os.environ.get("EXTRA_GDS", "").split()
+lef_files = [os.path.abspath(path) for path in lef_files]
+gds_files = [os.path.abspath(path) for path in gds_files]
 def_file = os.environ["LAYOUT_DEF"]
 out_file = os.environ["LAYOUT_GDS"]
 
@@ -29,12 +32,15 @@ config.macro_resolution_mode = 2
 layout = pya.Layout()
 layout.read(def_file, options)
 
-# Every cell below the top must have taken its shapes from a GDS
+# Every cell below the top must have taken its shapes from a GDS, but for
+# the masters that GDS_ALLOW_EMPTY names, such as SRAMs with abstracts alone
+allowed = os.environ.get("GDS_ALLOW_EMPTY", "").split()
 top = layout.top_cell()
 empty = sorted(
     layout.cell(index).name
     for index in top.called_cells()
     if layout.cell(index).is_empty() and layout.cell(index).child_instances() == 0
+    and not any(fnmatch.fnmatch(layout.cell(index).name, pattern) for pattern in allowed)
 )
 if empty:
     print(f"gds_merge: {len(empty)} cells without a layout, such as {empty[:5]}", file=sys.stderr)

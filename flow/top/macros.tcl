@@ -163,14 +163,16 @@ puts [format "Macros: west channel %.2f um wide between the stacks" \
 # ------------------------------------------------------------------------------
 
 # Instances whose names match any of the patterns
+# Patterns are matched against names without the escapes of their brackets
 proc units_matching {patterns} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       continue
     }
+    set name [string map {\\ {}} [$inst getName]]
     foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
+      if {[string match $pattern $name]} {
         lappend found $inst
         break
       }
@@ -226,7 +228,32 @@ set strip_y1 [expr {$north_edge - [microns [[[dict get $bank_a 0] getMaster] get
 set root_box [list [expr {$die_width / 2 - 4.0}] [expr {($strip_y0 + $strip_y1) / 2 - 2.0}] \
                    [expr {$die_width / 2 + 4.0}] [expr {($strip_y0 + $strip_y1) / 2 + 2.0}]]
 
-hold_in_region clock_root $root_box [concat $root_gate $root_enable]
+set root_busy [find_instances SDFH* $root_busy_pattern]
+if {[llength $root_busy] != 1} {
+  error "expected one busy copy for the root gate, found [llength $root_busy]"
+}
+hold_in_region clock_root $root_box [concat $root_gate $root_enable $root_busy]
+
+# ------------------------------------------------------------------------------
+# Weight broadcast
+# ------------------------------------------------------------------------------
+
+# The first broadcast stage of each tile row is held at the west end of its
+# stripe, beside the weight RAMs, because its loads alone would draw it to the
+# middle of the row, two thirds of a cycle of wire from the RAMs.
+set south_strip_y0 [expr {$south_edge + [microns [[[dict get $bank_a 0] getMaster] getHeight]] + $macro_halo}]
+set south_strip_y1 [expr {$array_y - $macro_halo}]
+set broadcast_x1   [expr {$array_x + $broadcast_reach * $tile_width}]
+foreach {name row y0 y1} [list \
+  upper_broadcast 0 $strip_y0 $strip_y1 \
+  lower_broadcast 1 $south_strip_y0 $south_strip_y1] {
+  set patterns [lmap register $broadcast_registers {string cat $broadcast_prefix . $register "\\\[$row\\\]*"}]
+  set members [units_matching $patterns]
+  if {![llength $members]} {
+    error "no instances match $name: $patterns"
+  }
+  hold_in_region $name [list $array_x $y0 $broadcast_x1 $y1] $members
+}
 
 # Every macro of the netlist must have been placed above
 set unplaced {}

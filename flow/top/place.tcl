@@ -47,10 +47,10 @@ set_dont_touch $tile_chain_nets
 
 global_placement -timing_driven -routability_driven -density $place_density
 
-# The column regions guided global placement only, so that repair buffers and
-# the legalizer may use the whole core
+# The column and broadcast regions guided global placement only, so that
+# repair buffers and the legalizer may use the whole core
 set block [ord::get_db_block]
-foreach name {west_units east_units} {
+foreach name {west_units east_units upper_broadcast lower_broadcast} {
   set region [$block findRegion $name]
   if {$region eq "NULL"} {
     continue

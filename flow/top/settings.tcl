@@ -79,12 +79,35 @@ set east_units {
   u_vout_link.vout_t* u_vout_link.credit_q* u_vout_link.tile_end*
 }
 
+# First broadcast stage of each tile row, the registers below with the row as
+# their first index, held over the first broadcast_reach tile widths of the
+# row's stripe during global placement
+set broadcast_reach     1.5
+set broadcast_prefix    u_engine.u_weight_path
+set broadcast_registers {st1_data st1_slot st1_load q1_scale q1_shift q1_relu q1_sat4}
+
 # ------------------------------------------------------------------------------
 # Clock root
 # ------------------------------------------------------------------------------
 
 set root_gate_pattern   *u_root_gate.*
 set root_enable_pattern *gate_enable*
+set root_busy_pattern   *u_sequencer.gate_busy*
+set root_buffer         BUFx12f_ASAP7_75t_SL
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+set clock_buffers   {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set clock_layer     M5        ;# the trees' trunks are priced as M5 wire
+set max_skew        30        ;# ps
+set sram_leaf_buffer BUFx8_ASAP7_75t_SL
+set sram_clock_advance 70     ;# ps at the slow corner, about 40 at the fast one
+set delay_buffer    BUFx2_ASAP7_75t_R
+set max_delay_buffers 16
+set cts_setup_margin 5        ;# ps
+set cts_hold_margin  5        ;# ps, left for the fast corner's extraction
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -101,6 +124,9 @@ set corner_keepout  6.0
 
 set signal_layers   M2-M7
 set clock_layers    M4-M7
+set layer_adjustment 0.25     ;# share of each layer's tracks held back in global routing
+set route_setup_margin 0      ;# ps
+set route_hold_margin  5      ;# ps
 set chain_layer     M7        ;# tiles' scan chain ports, over the array
 set tile_chains     16
 

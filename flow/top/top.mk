@@ -16,20 +16,26 @@ TOP_NETLIST  := $(TOP_BUILD)/1_synth/dei_top.v
 # Views of the hardened tile from its own flow
 TILE_LEF     ?= $(BUILD)/tile/views/dei_tile.lef
 TILE_LIB_SS  ?= $(BUILD)/tile/views/dei_tile_ss.lib
+TILE_LIB_FF  ?= $(BUILD)/tile/views/dei_tile_ff.lib
+TILE_GDS     ?= $(BUILD)/tile/6_route.gds
 
-TOP_MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib \
-                  $(LIB_DIR)/fakeram_256x128.lib $(TILE_LIB_SS)
-TOP_SCRIPTS    := flow/top/settings.tcl
+# The SRAMs have a typical view alone, which serves both corners
+SRAM_LIBS         := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib \
+                     $(LIB_DIR)/fakeram_256x128.lib
+TOP_MACRO_LIBS    := $(SRAM_LIBS) $(TILE_LIB_SS)
+TOP_MACRO_LIBS_FF := $(SRAM_LIBS) $(TILE_LIB_FF)
+TOP_SCRIPTS       := flow/top/settings.tcl
 
 # Environment shared by every stage of the top
 TOP_ENV = DESIGN_TOP=dei_top FLOW_COMMON=flow/common FLOW_SDC=$(TOP_SDC) \
-          SCAN_ENABLE=scan_en THREADS=$(THREADS) TILE_LEF=$(TILE_LEF) \
-          TOP_MACRO_LIBS="$(TOP_MACRO_LIBS)"
+          SCAN_ENABLE=scan_en TEST_PORTS="scan_en scan_mode" THREADS=$(THREADS) TILE_LEF=$(TILE_LEF) \
+          TOP_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+          MACRO_LIBS_SS="$(TOP_MACRO_LIBS)" MACRO_LIBS_FF="$(TOP_MACRO_LIBS_FF)"
 
-.PHONY: top top-synth top-floorplan top-pdn top-sources top-place top-picture top-sdc top-early
-.PHONY: top-design top-clean
+.PHONY: top top-synth top-floorplan top-pdn top-sources top-place top-cts top-route top-gds
+.PHONY: top-picture top-sdc top-early top-design top-clean
 
-top: top-sdc top-place top-picture
+top: top-sdc top-gds top-picture
 
 # ------------------------------------------------------------------------------
 # 1 Synthesis
@@ -37,7 +43,8 @@ top: top-sdc top-place top-picture
 
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TILE_LIB_SS)
+$(TOP_NETLIST): $(call stamp,top_synth,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TILE_LIB_SS) tools/tools.mk \
+                  flow/common/platform.mk)
 	@mkdir -p $(TOP_BUILD)/1_synth $(TOP_LOGS)
 	env $(TOP_ENV) RTL_FILES="$(TOP_RTL)" SDC_FILE=$(TOP_SDC) SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	    LIBS_SS="$(LIBS_SS) $(TOP_MACRO_LIBS)" \
@@ -70,8 +77,8 @@ top-sdc: $(TOP_NETLIST) $(TOP_SDCS) flow/top/read_constraints.tcl
 
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TILE_LEF) $(TOP_SCRIPTS) \
-    flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl flow/common/scan_swap.tcl
+$(TOP_BUILD)/2_floorplan.odb: $(call stamp,top_floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TILE_LEF) $(TOP_SCRIPTS) \
+    flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl flow/common/scan_swap.tcl)
 	@mkdir -p $(TOP_LOGS)
 	env $(TOP_ENV) SYNTH_NETLIST=$(TOP_NETLIST) STAGE_OUT=$(TOP_BUILD)/2_floorplan \
 	    $(PNR) -log $(TOP_LOGS)/2_floorplan.log flow/top/floorplan.tcl > /dev/null
@@ -83,7 +90,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TILE_LEF) $(TOP_SCRIPT
 
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 
-$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_SCRIPTS) flow/top/pdn.tcl
+$(TOP_BUILD)/3_pdn.odb: $(call stamp,top_pdn,$(TOP_BUILD)/2_floorplan.odb $(TOP_SCRIPTS) flow/top/pdn.tcl)
 	env $(TOP_ENV) STAGE_IN=$(TOP_BUILD)/2_floorplan STAGE_OUT=$(TOP_BUILD)/3_pdn \
 	    $(PNR) -log $(TOP_LOGS)/3_pdn.log flow/top/pdn.tcl > /dev/null
 
@@ -99,13 +106,51 @@ top-sources: $(TOP_BUILD)/3_pdn.odb flow/top/power_sources.tcl
 
 top-place: $(TOP_BUILD)/4_place.odb
 
-$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_SDC) $(TOP_SCRIPTS) \
-    flow/top/place.tcl flow/top/scan_chains.tcl
+$(TOP_BUILD)/4_place.odb: $(call stamp,top_place,$(TOP_BUILD)/3_pdn.odb $(TOP_SDC) $(TOP_SCRIPTS) \
+    flow/top/place.tcl flow/top/scan_chains.tcl flow/top/pins.tcl flow/common/release_scan_enable.tcl)
 	env $(TOP_ENV) STAGE_IN=$(TOP_BUILD)/3_pdn STAGE_OUT=$(TOP_BUILD)/4_place \
 	    STAGE_REPORTS=$(TOP_REPORTS)/4_place \
 	    $(PNR) -log $(TOP_LOGS)/4_place.log flow/top/place.tcl > /dev/null
 	@grep -h "^Scan:\|^Placed:" $(TOP_LOGS)/4_place.log
 	@cat $(TOP_REPORTS)/4_place/area.rpt
+
+# ------------------------------------------------------------------------------
+# 5 Clock root, trees and repair at both corners
+# ------------------------------------------------------------------------------
+
+top-cts: $(TOP_BUILD)/5_cts.odb
+
+$(TOP_BUILD)/5_cts.odb: $(call stamp,top_cts,$(TOP_BUILD)/4_place.odb $(TOP_SDC) $(TOP_SCRIPTS) \
+    $(TILE_LIB_SS) $(TILE_LIB_FF) flow/top/cts.tcl flow/common/read_corners.tcl)
+	env $(TOP_ENV) STAGE_IN=$(TOP_BUILD)/4_place STAGE_OUT=$(TOP_BUILD)/5_cts \
+	    STAGE_REPORTS=$(TOP_REPORTS)/5_cts \
+	    $(PNR) -log $(TOP_LOGS)/5_cts.log flow/top/cts.tcl > /dev/null
+	@grep -h "^Root:\|^SRAMs:" $(TOP_LOGS)/5_cts.log
+	@cat $(TOP_REPORTS)/5_cts/worst_slack.rpt $(TOP_REPORTS)/5_cts/tns.rpt
+
+# ------------------------------------------------------------------------------
+# 6 Routing and fill
+# ------------------------------------------------------------------------------
+
+top-route: $(TOP_BUILD)/6_route.odb
+
+$(TOP_BUILD)/6_route.odb: $(call stamp,top_route,$(TOP_BUILD)/5_cts.odb $(TOP_SDC) $(TOP_SCRIPTS) \
+    flow/top/route.tcl)
+	env $(TOP_ENV) STAGE_IN=$(TOP_BUILD)/5_cts STAGE_OUT=$(TOP_BUILD)/6_route \
+	    STAGE_REPORTS=$(TOP_REPORTS)/6_route \
+	    $(PNR) -log $(TOP_LOGS)/6_route.log flow/top/route.tcl > /dev/null
+	@cat $(TOP_REPORTS)/6_route/worst_slack.rpt $(TOP_REPORTS)/6_route/tns.rpt
+
+# ------------------------------------------------------------------------------
+# GDS with the tiles' layouts; the SRAMs have abstracts alone
+# ------------------------------------------------------------------------------
+
+top-gds: $(TOP_BUILD)/6_route.gds
+
+$(TOP_BUILD)/6_route.gds: $(call stamp,top_gds,$(TOP_BUILD)/6_route.odb $(TILE_GDS) flow/common/gds_merge.py)
+	env LAYOUT_DEF=$(TOP_BUILD)/6_route.def LAYOUT_GDS=$@ EXTRA_LEFS="$(MACRO_LEFS) $(TILE_LEF)" \
+	    EXTRA_GDS=$(TILE_GDS) GDS_ALLOW_EMPTY="fakeram*" \
+	    klayout -zz -r flow/common/gds_merge.py > $(TOP_LOGS)/gds.log 2>&1 || { tail -5 $(TOP_LOGS)/gds.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Picture, early sign-off and design check
@@ -114,7 +159,7 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_SDC) $(TOP_SCRIPTS) \
 # Display settings apply only in the GUI, which the script leaves itself
 top-picture: $(TOP_BUILD)/dei_top_placed.png
 
-$(TOP_BUILD)/dei_top_placed.png: $(TOP_BUILD)/4_place.odb flow/top/picture.tcl
+$(TOP_BUILD)/dei_top_placed.png: $(call stamp,top_picture,$(TOP_BUILD)/4_place.odb flow/top/picture.tcl)
 	env $(TOP_ENV) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_BUILD)/4_place.def PICTURE=$@ \
 	    $(subst -exit,-gui,$(OPENROAD)) flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
 

@@ -1,0 +1,300 @@
+# ==============================================================================
+# cts.tcl
+# Clock root, trees and repair of the top
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_COMMON)/read_corners.tcl
+read_db $::env(STAGE_IN).odb
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_COMMON)/release_scan_enable.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $clock_layer
+set_dont_use $::env(DONT_USE)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Root
+# ------------------------------------------------------------------------------
+
+# The port drives the root gate and its enable flop directly, ahead of every
+# tree, so that the gating check sees the gate's own delay alone. The free
+# registers hang on a root buffer beside them, whose net gets the free tree.
+set root_gate   [lindex [get_cells -hierarchical $root_gate_pattern] 0]
+set root_enable [lindex [get_cells -hierarchical $root_enable_pattern] 0]
+set gate_inst   [$block findInst [get_full_name $root_gate]]
+set enable_inst [$block findInst [get_full_name $root_enable]]
+set port_net    [$block findNet clk]
+set gated_net   [[$gate_inst findITerm GCLK] getNet]
+
+set root_master [[ord::get_db] findMaster $root_buffer]
+set root_inst   [odb::dbInst_create $block $root_master clk_free_root]
+set free_net    [odb::dbNet_create $block clk_free]
+$free_net setSigType CLOCK
+lassign [$gate_inst getLocation] gate_x gate_y
+$root_inst setLocation [expr {$gate_x + int(2.0 * $dbu)}] $gate_y
+$root_inst setPlacementStatus PLACED
+
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq $gate_inst || $inst eq $enable_inst} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $free_net
+}
+[$root_inst findITerm A] connect $port_net
+[$root_inst findITerm Y] connect $free_net
+puts "Root: [$gate_inst getName] and [$enable_inst getName] on the port, [llength [$free_net getITerms]] pins on clk_free"
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on the tiles' macro tree, far ahead of
+# the registers that they talk to. Their clock pins are taken off before the
+# tree is built and joined to the nearest leaf of the register tree after.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend sram_pins [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+puts "SRAMs: [llength $sram_pins] clock pins taken off the trees"
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+
+clock_tree_synthesis -max_skew $max_skew -buf_list $clock_buffers \
+  -clk_nets [list clk_free [$gated_net getName] aclk]
+
+# ------------------------------------------------------------------------------
+# SRAMs on the register tree
+# ------------------------------------------------------------------------------
+
+# Each SRAM gets a leaf buffer of its own beside its clock pin, driven from
+# the net that drives the nearest leaf of the tree that the pin was on, so
+# that the SRAM is clocked with the registers around it.
+proc tree_leaves {block root_name buffers} {
+  set leaves {}
+  set nets [list [$block findNet $root_name]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set sinks 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[lsearch -exact $buffers [[$inst getMaster] getName]] >= 0} {
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          incr sinks
+        }
+      }
+      if {$sinks > 0} {
+        lappend leaves $net
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+# The buffer starts on the net that drives the nearest leaf and moves up the
+# tree until the SRAM is clocked sram_clock_advance ahead of that leaf's
+# registers. The SRAMs need 50 ps of hold on every input, which an earlier
+# clock gives them without a buffer on each of their 3,000 input pins.
+set_propagated_clock [all_clocks]
+
+proc register_arrival {net_name} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    if {[get_property $pin is_register_clock]} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+set leaves_of   [dict create]
+set leaf_master [[ord::get_db] findMaster $sram_leaf_buffer]
+foreach entry $sram_pins {
+  lassign $entry iterm root_name
+  if {![dict exists $leaves_of $root_name]} {
+    dict set leaves_of $root_name [tree_leaves $block $root_name $clock_buffers]
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach net [dict get $leaves_of $root_name] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  set parent_net [[[$best getInst] findITerm A] getNet]
+  set sram_name  [[$iterm getInst] getName]
+  set buffer     [odb::dbInst_create $block $leaf_master "clkbuf_sram_[llength [$block getInsts]]"]
+  set leaf_net   [odb::dbNet_create $block "[$buffer getName]_net"]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+
+  estimate_parasitics -placement
+  set target [expr {[register_arrival [[$best getNet] getName]] - $sram_clock_advance}]
+  set sram_pin [get_pins -of_objects [get_nets [$leaf_net getName]] -filter "direction == input"]
+  set level 0
+  while {[get_property $sram_pin arrival_max_rise] > $target && $level < 4} {
+    set driver [$parent_net getFirstOutput]
+    if {$driver eq "NULL" || [lsearch -exact $clock_buffers [[[$driver getInst] getMaster] getName]] < 0} {
+      break
+    }
+    set parent_net [[[$driver getInst] findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $parent_net
+    estimate_parasitics -placement
+    incr level
+  }
+  puts [format "SRAMs: %s clocked at %.1f ps, %d levels over its leaf, against %.1f ps" \
+    $sram_name [get_property $sram_pin arrival_max_rise] $level $target]
+}
+puts "SRAMs: [llength $sram_pins] leaf buffers on [dict size $leaves_of] trees"
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Balance of the free and AXI4-Lite trees
+# ------------------------------------------------------------------------------
+
+# The gated tree waits for the tiles' own trees, so its registers are clocked
+# last. The free tree and the aclk tree exchange data with them, so each is
+# delayed at its root, one buffer at a time, until its registers' mean
+# arrival is within half a buffer of the gated registers'.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc mean_arrival {block root_name buffers} {
+  set sum 0.0
+  set count 0
+  foreach leaf [tree_leaves $block $root_name $buffers] {
+    foreach pin [get_pins -of_objects [get_nets [$leaf getName]] -filter "direction == input"] {
+      set inst [get_property $pin instance]
+      if {[get_property $inst is_macro] || ![get_property $pin is_register_clock]} {
+        continue
+      }
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+set target [mean_arrival $block [$gated_net getName] $clock_buffers]
+set delay_master [[ord::get_db] findMaster $delay_buffer]
+foreach {tree head_pins} [list clk_free [list [$root_inst findITerm A]] aclk [[$block findNet aclk] getITerms]] {
+  set source_net [$block findNet [expr {$tree eq "clk_free" ? "clk" : "aclk"}]]
+  set head {}
+  foreach iterm $head_pins {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend head $iterm
+    }
+  }
+  lassign [[lindex $head 0] getAvgXY] found x y
+  set added 0
+  set step 0.0
+  set tree_root $tree
+  while {1} {
+    set mean [mean_arrival $block $tree_root $clock_buffers]
+    if {$target - $mean <= $step / 2.0 || $added >= $max_delay_buffers} {
+      break
+    }
+    set buffer [odb::dbInst_create $block $delay_master "clkdelay_${tree}_$added"]
+    set net    [odb::dbNet_create $block "clkdelay_${tree}_${added}_net"]
+    $net setSigType CLOCK
+    foreach iterm $head {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    if {$added == 0 && $tree eq "aclk"} {
+      set tree_root [$net getName]
+    }
+    set head [list [$buffer findITerm A]]
+    estimate_parasitics -placement
+    set step [expr {[mean_arrival $block $tree_root $clock_buffers] - $mean}]
+    incr added
+  }
+  puts [format "Balance: %s delayed by %d buffers, mean arrival %.1f ps against %.1f ps" \
+    $tree $added [mean_arrival $block $tree_root $clock_buffers] $target]
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# The port budgets count from the mean arrival at the registers, which the
+# constraints find only once the tree is built, so they are read again
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_COMMON)/release_scan_enable.tcl
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set reports $::env(STAGE_REPORTS)
+file mkdir $reports
+
+report_clock_skew > $reports/skew.rpt
+report_clock_latency > $reports/latency.rpt
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded > $reports/setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded > $reports/hold_$corner.rpt
+}
+report_worst_slack -max > $reports/worst_slack.rpt
+report_worst_slack -min >> $reports/worst_slack.rpt
+report_tns > $reports/tns.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_design_area > $reports/area.rpt
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+write_db  $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def

@@ -37,6 +37,7 @@ include flow/common/platform.mk
 include $(sort $(filter-out tools/tools.mk,$(wildcard tools/*.mk)))
 include flow/tile/tile.mk
 include $(wildcard flow/top/*.mk)
+include flow/measure/measure.mk
 
 .PHONY: help
 
@@ -60,6 +61,25 @@ top-check: $(BUILD)/top/4_place.odb flow/check_floorplan.tcl flow/top/floorplan_
 	    $(OPENROAD) flow/check_floorplan.tcl
 
 # ==============================================================================
+# SLVT share across the hierarchy
+# ==============================================================================
+
+VT_SHARE = python3 flow/check_vt_share.py $(BUILD)/top/6_route.def --block dei_tile $(BUILD)/tile/6_route.def
+
+.PHONY: vt-share vt-share-faults
+
+vt-share: $(BUILD)/top/6_route.odb $(BUILD)/tile/6_route.odb
+	$(VT_SHARE)
+
+# The routed cells against a limit of 5% must fail
+vt-share-faults: $(BUILD)/top/6_route.odb $(BUILD)/tile/6_route.odb
+	@if $(VT_SHARE) --limit 5 > $(BUILD)/vt_share_fault.log; then \
+	    echo "VT SHARE FAULTS FAIL: a limit of 5% passed"; exit 1; \
+	else \
+	    echo "VT SHARE FAULTS PASS: a limit of 5% failed"; \
+	fi
+
+# ==============================================================================
 # Continuous integration
 # ==============================================================================
 
@@ -76,10 +96,12 @@ ci-model:
 	python3 model/test_model.py
 	python3 model/dei_schedule.py
 
-# Specification lock, design, bench and mutants at both levels
+# Specification lock, design, bench, coverage and mutants at both levels
 ci-function:
-	signoff run signoff/dei_tile.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/tile_function
-	signoff run signoff/dei_top.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/top_function
+	signoff run signoff/dei_tile.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
+	    --out $(CI_OUT)/tile_function
+	signoff run signoff/dei_top.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
+	    --out $(CI_OUT)/top_function
 	$(MAKE) four-state
 
 # The tile to GDS and views, with its checks
@@ -91,12 +113,14 @@ ci-tile:
 	signoff run signoff/dei_tile.toml -j $(CI_JOBS) --early $(BUILD)/tile/4_place.def --out $(CI_OUT)/tile_early
 	$(MAKE) equiv-tile scan-shift-tile
 
-# The top as far as its flow goes, with its checks
+# The top to GDS, with its checks
 ci-top: ci-tile
 	$(MAKE) top top-check
 	python3 flow/check_slack.py dei_top place $(BUILD)/top/reports/4_place/worst_slack.rpt
+	python3 flow/check_slack.py dei_top route $(BUILD)/top/reports/6_route/worst_slack.rpt --hold \
+	    --drc $(BUILD)/top/reports/6_route/drc.rpt
 	signoff run signoff/dei_top.toml -j $(CI_JOBS) --early $(BUILD)/top/4_place.def --out $(CI_OUT)/top_early
-	$(MAKE) equiv-top scan-shift-top
+	$(MAKE) equiv-top scan-shift-top vt-share
 
 # ==============================================================================
 # Sign-off of every level from a clean checkout

@@ -380,9 +380,27 @@ set while a window is full or a tile is in flight (until the output unit has
 released set S and the window), while a weight, scale or layer-table write is
 pending, and while the core's synchronized reset is asserted and for 4 cycles
 after it ends. The enable flip-flop sits beside the gate, is clocked from the
-root, and takes its next state a cycle early. The video input receiver, the
-window buffers, the output unit and the control unit stay clocked. Each tile
-gates the clock of each weight slot by its load enable.
+root, and takes its next state a cycle early. Its busy input is a copy of the
+sequencer's busy state, registered from the next state so that it equals
+busy in every cycle, which sits beside the gate. The video input receiver,
+the window buffers, the output unit and the control unit stay clocked. Each
+tile gates the clock of each weight slot by its load enable.
+
+The clock trees are held to the limits below, at the slow corner with the
+constraints' derates, from the clock port to every register and SRAM clock
+pin, through the top's tree and the tile's own. The idle power is the
+standard cells' power in the testbench's idle run (``test=idle``), with the
+clock running at the root, over that of its sustained run
+(``test=workload``).
+
+============================================ =========
+Figure                                       Limit
+============================================ =========
+``clk`` insertion                            650 ps
+``aclk`` insertion                           765 ps
+Gated branch, root gate's output to sink     400 ps
+Idle over full-load standard-cell power      15%
+============================================ =========
 
 Resets
 ------

@@ -15,7 +15,7 @@ TILE_NETLIST := $(TILE_BUILD)/1_synth/dei_tile.v
 TILE_ENV = DESIGN_TOP=dei_tile FLOW_COMMON=flow/common FLOW_SDC=$(TILE_SDC) \
            SCAN_ENABLE=scan_en SCAN_CHAINS=2 THREADS=$(THREADS)
 
-.PHONY: tile tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-gds tile-views tile-equiv tile-picture tile-check tile-early tile-clean
+.PHONY: tile tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-gds tile-views tile-equiv tile-picture tile-check tile-early tile-clean tile-stage-slack
 
 tile: tile-gds tile-views tile-equiv tile-check tile-picture
 
@@ -118,6 +118,16 @@ $(TILE_VIEWS)/dei_tile_%.lib: $(call stamp,tile_views,$(TILE_BUILD)/6_route.odb 
 	env $(TILE_ENV) STAGE_IN=$(TILE_BUILD)/6_route VIEWS_DIR=$(TILE_VIEWS) \
 	    VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" \
 	    $(PNR) -log $(TILE_LOGS)/views_$*.log flow/tile/views.tcl > /dev/null
+
+# ------------------------------------------------------------------------------
+# Worst setup slack of each pipeline stage, at SS on the routed extraction
+# ------------------------------------------------------------------------------
+
+tile-stage-slack: $(TILE_BUILD)/6_route.odb flow/tile/stage_slack.tcl
+	env $(TILE_ENV) STAGE_IN=$(TILE_BUILD)/6_route TILE_SPEF=$(TILE_BUILD)/6_route.spef \
+	    STAGE_SLACK_OUT=$(TILE_REPORTS)/stage_slack.txt \
+	    $(PNR) -log $(TILE_LOGS)/stage_slack.log flow/tile/stage_slack.tcl > /dev/null
+	@cat $(TILE_REPORTS)/stage_slack.txt
 
 # ------------------------------------------------------------------------------
 # Equivalence of the routed netlist with the RTL

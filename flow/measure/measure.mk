@@ -1,0 +1,192 @@
+# ==============================================================================
+# measure.mk
+# Clock insertion, flat timing and idle power of both levels
+# ==============================================================================
+
+MEASURE_BUILD := $(BUILD)/measure
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+# The flat design: the top's routed netlist and parasitics, and the tile's
+# netlist and parasitics read once for each tile instance
+MEASURE_TOP_NETLIST  ?= $(BUILD)/top/6_route.v
+MEASURE_TOP_SPEF     ?= $(BUILD)/top/6_route.spef
+MEASURE_TILE_NETLIST ?= $(BUILD)/tile/views/dei_tile.v
+MEASURE_TILE_SPEF    ?= $(BUILD)/tile/views/dei_tile.spef
+MEASURE_MACRO_LIBS   := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeram_256x128.lib
+MEASURE_DESIGN       := designs/dei_top.json
+
+# Seconds for each session, simulation and build
+MEASURE_TIME_LIMIT   ?= 1200
+
+MEASURE_ENV = MEASURE_TOP_NETLIST=$(MEASURE_TOP_NETLIST) MEASURE_TOP_SPEF=$(MEASURE_TOP_SPEF) \
+              MEASURE_TILE_NETLIST=$(MEASURE_TILE_NETLIST) MEASURE_TILE_SPEF=$(MEASURE_TILE_SPEF) \
+              MEASURE_MACRO_LIBS="$(MEASURE_MACRO_LIBS)" MEASURE_TILE_MASTER=dei_tile MEASURE_TILE_COUNT=8 \
+              MEASURE_ROOT_GATE=u_clock_reset.u_root_gate.u_icg
+
+# Standard cells of each corner
+MEASURE_LIBS_ss = $(LIBS_SS)
+MEASURE_LIBS_ff = $(LIBS_FF)
+MEASURE_LIBS_tt = $(LIBS_TT)
+
+# $(call measure_session,OUT,SCRIPT,CORNER,MODE,VARIABLES) runs one session at
+# CORNER (ss, ff or tt) with the constraints of MODE. It leaves OUT.log and
+# OUT.status, and OUT.json once it ends, for the report to judge.
+measure_session = env $(MEASURE_ENV) MEASURE_OUT=$(1) MEASURE_CORNER=$(3) MEASURE_LIBS="$(MEASURE_LIBS_$(3))" \
+                  MEASURE_MODE=$(4) MEASURE_SDC=constraints/dei_top.$(4).sdc $(5) \
+                  timeout $(MEASURE_TIME_LIMIT) $(PNR) $(2) > $(1).log 2>&1; echo $$? > $(1).status
+
+# Checks and faults call make again on the make file that was given
+MEASURE_MAKE   := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+MEASURE_REPORT := python3 flow/measure/report.py
+ACTIVITY       := python3 flow/measure/activity.py
+SCALE_SPEF     := python3 flow/measure/scale_spef.py
+
+.PHONY: measure measure-faults measure-insertion measure-timing measure-power
+.PHONY: measure-insertion-faults measure-timing-faults measure-power-faults
+
+# Every check is judged even when an earlier one fails
+measure:
+	@status=0; \
+	$(MEASURE_MAKE) measure-insertion || status=1; \
+	$(MEASURE_MAKE) measure-timing || status=1; \
+	$(MEASURE_MAKE) measure-power || status=1; \
+	exit $$status
+
+measure-faults: measure-insertion-faults measure-timing-faults measure-power-faults
+
+# ------------------------------------------------------------------------------
+# Clock insertion across the hierarchy
+# ------------------------------------------------------------------------------
+
+# Limits in ps, from the specification, section Clocks
+INSERTION_CLK_LIMIT   := 650
+INSERTION_ACLK_LIMIT  := 765
+INSERTION_GATED_LIMIT := 400
+
+MEASURE_INSERTION_OUT ?= $(MEASURE_BUILD)/insertion
+
+# One corner a session, since a clock's latency mixes the corners when both
+# are loaded
+measure-insertion:
+	@rm -rf $(MEASURE_INSERTION_OUT) && mkdir -p $(MEASURE_INSERTION_OUT)
+	@$(call measure_session,$(MEASURE_INSERTION_OUT)/ss,flow/measure/insertion.tcl,ss,func)
+	@$(call measure_session,$(MEASURE_INSERTION_OUT)/ff,flow/measure/insertion.tcl,ff,func)
+	@$(MEASURE_REPORT) insertion $(MEASURE_INSERTION_OUT) --corners ss ff --clk-limit $(INSERTION_CLK_LIMIT) \
+	    --aclk-limit $(INSERTION_ACLK_LIMIT) --gated-limit $(INSERTION_GATED_LIMIT)
+
+# ------------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ------------------------------------------------------------------------------
+
+MEASURE_TIMING_OUT ?= $(MEASURE_BUILD)/timing
+TIMING_PATHS       := 10
+
+measure-timing:
+	@rm -rf $(MEASURE_TIMING_OUT) && mkdir -p $(MEASURE_TIMING_OUT)
+	@$(call measure_session,$(MEASURE_TIMING_OUT)/func_ss,flow/measure/flat_timing.tcl,ss,func,MEASURE_PATHS=$(TIMING_PATHS))
+	@$(call measure_session,$(MEASURE_TIMING_OUT)/func_ff,flow/measure/flat_timing.tcl,ff,func,MEASURE_PATHS=$(TIMING_PATHS))
+	@$(call measure_session,$(MEASURE_TIMING_OUT)/shift_ss,flow/measure/flat_timing.tcl,ss,shift,MEASURE_PATHS=$(TIMING_PATHS))
+	@$(call measure_session,$(MEASURE_TIMING_OUT)/shift_ff,flow/measure/flat_timing.tcl,ff,shift,MEASURE_PATHS=$(TIMING_PATHS))
+	@$(MEASURE_REPORT) timing $(MEASURE_TIMING_OUT) --modes func shift --corners ss ff --paths $(TIMING_PATHS)
+
+# ------------------------------------------------------------------------------
+# Idle against full-load standard-cell power
+# ------------------------------------------------------------------------------
+
+# Limit in % of full load, from the specification, section Clocks. Power
+# is taken at the typical corner, as the sign-off power check takes it.
+IDLE_POWER_LIMIT := 15
+
+MEASURE_POWER_OUT ?= $(MEASURE_BUILD)/power
+MEASURE_RTL       ?= rtl
+
+# Each run's window, as the FIGURE lines that the bench prints
+MEASURE_WINDOW_idle     := idle_from_ns idle_to_ns
+MEASURE_WINDOW_workload := load_from_ns load_to_ns
+
+MEASURE_BENCH_FILES = $(sort $(wildcard sim/macros/*.sv)) $(sort $(wildcard sim/cells/*.sv)) \
+                      $(shell $(ACTIVITY) files $(MEASURE_DESIGN) --rtl $(MEASURE_RTL)) flow/measure/activity_window.sv
+
+# $(call measure_activity,RUN) checks the run, counts its window's activity
+# and writes it as commands on the flat netlist
+measure_activity = { $(ACTIVITY) run --design $(MEASURE_DESIGN) --bench $(MEASURE_POWER_OUT)/bench/bench --test $(1) \
+                       --from-figure $(word 1,$(MEASURE_WINDOW_$(1))) --to-figure $(word 2,$(MEASURE_WINDOW_$(1))) \
+                       --time-limit $(MEASURE_TIME_LIMIT) --out $(MEASURE_POWER_OUT)/$(1) \
+                     && $(ACTIVITY) annotate $(MEASURE_POWER_OUT)/$(1).saif --window $(MEASURE_POWER_OUT)/$(1).window.json \
+                       --top-netlist $(MEASURE_TOP_NETLIST) --tile-netlist $(MEASURE_TILE_NETLIST) \
+                       --tcl $(MEASURE_POWER_OUT)/$(1).activity.tcl --summary $(MEASURE_POWER_OUT)/$(1).activity.json; \
+                   } > $(MEASURE_POWER_OUT)/$(1).activity.log 2>&1 && cat $(MEASURE_POWER_OUT)/$(1).activity.log \
+                   || { echo "IDLE POWER FAIL: cannot measure, $$(tail -n 1 $(MEASURE_POWER_OUT)/$(1).activity.log)"; exit 1; }
+
+measure-power:
+	@rm -rf $(MEASURE_POWER_OUT) && mkdir -p $(MEASURE_POWER_OUT)
+	@timeout $(MEASURE_TIME_LIMIT) $(call activity_bench_build,dei_tb,$(MEASURE_POWER_OUT)/bench,$(MEASURE_BENCH_FILES)) \
+	    > $(MEASURE_POWER_OUT)/bench.log 2>&1 && test -x $(MEASURE_POWER_OUT)/bench/bench \
+	 || { echo "IDLE POWER FAIL: cannot measure, the bench did not build, see $(MEASURE_POWER_OUT)/bench.log"; exit 1; }
+	@$(call measure_activity,idle)
+	@$(call measure_activity,workload)
+	@$(call measure_session,$(MEASURE_POWER_OUT)/idle,flow/measure/power.tcl,tt,func,MEASURE_ACTIVITY=$(MEASURE_POWER_OUT)/idle.activity.tcl)
+	@$(call measure_session,$(MEASURE_POWER_OUT)/workload,flow/measure/power.tcl,tt,func,MEASURE_ACTIVITY=$(MEASURE_POWER_OUT)/workload.activity.tcl)
+	@$(MEASURE_REPORT) power $(MEASURE_POWER_OUT) --limit $(IDLE_POWER_LIMIT)
+
+# ------------------------------------------------------------------------------
+# Faults that each check must find
+# ------------------------------------------------------------------------------
+
+MEASURE_FAULTS := $(MEASURE_BUILD)/faults
+
+# Clock nets of the tile at sixteen times their wire capacitance
+MEASURE_SLOW_CLOCK = $(SCALE_SPEF) $(MEASURE_TILE_SPEF) $(MEASURE_FAULTS)/slow_clock.spef \
+                     --nets '^(clk|clknet_.*)$$' --factor 16
+
+# The slow tile tree must take clk over its limit, and a missing SPEF must
+# fail rather than pass on wires without parasitics
+measure-insertion-faults:
+	@mkdir -p $(MEASURE_FAULTS) && $(MEASURE_SLOW_CLOCK)
+	@$(CHECK_FAIL) "slow tile clock tree" "^INSERTION FAIL:.*over: clk" $(MEASURE_FAULTS)/insertion_slow_clock.log \
+	    $(MEASURE_MAKE) measure-insertion MEASURE_TILE_SPEF=$(MEASURE_FAULTS)/slow_clock.spef \
+	    MEASURE_INSERTION_OUT=$(MEASURE_FAULTS)/insertion_slow_clock \
+	 && $(CHECK_FAIL) "missing top parasitics" "^INSERTION FAIL: cannot measure.*missing input" \
+	    $(MEASURE_FAULTS)/insertion_missing.log \
+	    $(MEASURE_MAKE) measure-insertion MEASURE_TOP_SPEF=$(MEASURE_FAULTS)/missing.spef \
+	    MEASURE_INSERTION_OUT=$(MEASURE_FAULTS)/insertion_missing \
+	 && echo "INSERTION FAULTS PASS: the slow tile tree and the missing parasitics both failed" \
+	 || { echo "INSERTION FAULTS FAIL: a fault got through"; exit 1; }
+
+# The same slow tile tree launches the tiles' outputs late and takes their
+# inputs late, which only a flat run sees: the worst path across a tile's edge
+# must miss setup by 10 ps or more, and hold by 100 ps or more
+measure-timing-faults:
+	@mkdir -p $(MEASURE_FAULTS) && $(MEASURE_SLOW_CLOCK)
+	@$(CHECK_FAIL) "slow tile clock tree" "^FLAT TIMING FAIL:.*across tile edges setup -[0-9]{2,}\.[0-9] ps.*hold -[0-9]{3,}\." \
+	    $(MEASURE_FAULTS)/timing_slow_clock.log \
+	    $(MEASURE_MAKE) measure-timing MEASURE_TILE_SPEF=$(MEASURE_FAULTS)/slow_clock.spef \
+	    MEASURE_TIMING_OUT=$(MEASURE_FAULTS)/timing_slow_clock \
+	 && $(CHECK_FAIL) "missing tile netlist" "^FLAT TIMING FAIL: cannot measure.*missing input" \
+	    $(MEASURE_FAULTS)/timing_missing.log \
+	    $(MEASURE_MAKE) measure-timing MEASURE_TILE_NETLIST=$(MEASURE_FAULTS)/missing.v \
+	    MEASURE_TIMING_OUT=$(MEASURE_FAULTS)/timing_missing \
+	 && echo "FLAT TIMING FAULTS PASS: the slow tile tree and the missing netlist both failed" \
+	 || { echo "FLAT TIMING FAULTS FAIL: a fault got through"; exit 1; }
+
+# A copy of the RTL whose root clock gate stays open: the idle run then clocks
+# the tiles and feeders, and must fail the limit
+POWER_FAULT_RTL := $(MEASURE_FAULTS)/gate_open/rtl
+
+measure-power-faults:
+	@rm -rf $(POWER_FAULT_RTL) && mkdir -p $(dir $(POWER_FAULT_RTL))
+	@cp -r rtl $(POWER_FAULT_RTL)
+	@sed -i 's/^\( *\.enable *\)(gate_enable),/\1(1'"'"'b1),/' $(POWER_FAULT_RTL)/top/dei_clock_reset.sv
+	@! cmp -s rtl/top/dei_clock_reset.sv $(POWER_FAULT_RTL)/top/dei_clock_reset.sv \
+	 || { echo "IDLE POWER FAULTS FAIL: the change no longer applies to dei_clock_reset.sv"; exit 1; }
+	@$(CHECK_FAIL) "root gate open" "^IDLE POWER FAIL: idle" $(MEASURE_FAULTS)/power_gate_open.log \
+	    $(MEASURE_MAKE) measure-power MEASURE_RTL=$(POWER_FAULT_RTL) \
+	    MEASURE_POWER_OUT=$(MEASURE_FAULTS)/power_gate_open \
+	 && $(CHECK_FAIL) "missing top netlist" "^IDLE POWER FAIL: cannot measure" $(MEASURE_FAULTS)/power_missing.log \
+	    $(MEASURE_MAKE) measure-power MEASURE_TOP_NETLIST=$(MEASURE_FAULTS)/missing.v \
+	    MEASURE_POWER_OUT=$(MEASURE_FAULTS)/power_missing \
+	 && echo "IDLE POWER FAULTS PASS: the open root gate and the missing netlist both failed" \
+	 || { echo "IDLE POWER FAULTS FAIL: a fault got through"; exit 1; }

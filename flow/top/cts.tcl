@@ -256,6 +256,58 @@ foreach {tree head_pins} [list clk_free [list [$root_inst findITerm A]] aclk [[$
 detailed_placement
 
 # ------------------------------------------------------------------------------
+# Balance of the tiles
+# ------------------------------------------------------------------------------
+
+# A tile's registers are clocked its own insertion after its clock pin, which
+# its timing view gives as max_clock_tree_path, taken here as the mean of the
+# rise table. The tree builder balanced the tiles' pins on a tree of their
+# own, which can end early. Where a tile's registers would come more than half
+# a buffer ahead of the gated registers' mean, buffers go in front of its pin.
+set channel [open $::env(TILE_LIB_SS)]
+set text [read $channel]
+close $channel
+if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]+)"\)} $text -> values]} {
+  error "no max_clock_tree_path in $::env(TILE_LIB_SS)"
+}
+set tile_insertion 0.0
+foreach value [split $values ,] {
+  set tile_insertion [expr {$tile_insertion + $value / double([llength [split $values ,]])}]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} {
+    continue
+  }
+  set iterm    [$inst findITerm clk]
+  set pin      [get_pins "[get_full_name [get_cells [$inst getName]]]/clk"]
+  lassign [$iterm getAvgXY] found x y
+  set added 0
+  set step 0.0
+  while {1} {
+    set registers [expr {[get_property $pin arrival_max_rise] + $tile_insertion}]
+    if {$target - $registers <= $step / 2.0 || $added >= $max_delay_buffers} {
+      break
+    }
+    set buffer [odb::dbInst_create $block $delay_master "clkdelay_[$inst getId]_$added"]
+    set net    [odb::dbNet_create $block "clkdelay_[$inst getId]_${added}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set step [expr {[get_property $pin arrival_max_rise] + $tile_insertion - $registers}]
+    incr added
+  }
+  puts [format "Balance: %s delayed by %d buffers, registers at %.1f ps against %.1f ps" \
+    [$inst getName] $added [expr {[get_property $pin arrival_max_rise] + $tile_insertion}] $target]
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 

@@ -29,6 +29,7 @@ TOP_SCRIPTS       := flow/top/settings.tcl
 # Environment shared by every stage of the top
 TOP_ENV = DESIGN_TOP=dei_top FLOW_COMMON=flow/common FLOW_SDC=$(TOP_SDC) \
           SCAN_ENABLE=scan_en TEST_PORTS="scan_en scan_mode" THREADS=$(THREADS) TILE_LEF=$(TILE_LEF) \
+          TILE_LIB_SS=$(TILE_LIB_SS) \
           TOP_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
           MACRO_LIBS_SS="$(TOP_MACRO_LIBS)" MACRO_LIBS_FF="$(TOP_MACRO_LIBS_FF)"
 

@@ -10,3 +10,11 @@ top_place_08,dei_top,place,-77.6,-240.9,,1.31,,62,,chain ports back on the north
 top_place_09,dei_top,place,-67.4,-233.2,,1.32,,62,,chain port nets held to M7
 top_place_10,dei_top,place,42.5,0.0,23.7,1.40,,62,104926,chain port nets on M7 without buffers
 tile_route_01,dei_tile,route,15.1,0.0,3.6,,0,75.0,27125,first full tile pass; sign-off timing at SS and FF; scan_out[0] lacked a port buffer in the first routed sign-off
+top_route_01,dei_top,route,-111.6,-10392.3,-7.1,,0,63,,first tree and route; reports on global-route estimates
+top_route_02,dei_top,route,-31.4,-229.9,5.2,,0,63,104505,extraction read as SPEF; SRAMs clocked early; trees balanced; broadcast held west
+top_route_03,dei_top,cts,-73.8,-1657.4,,,,,,receiver inputs held west; stopped
+top_route_04,dei_top,route,,,,46959,,,,test ports freed at placement; ready register held west; detailed route stopped
+top_route_05,dei_top,route,,,,46746,,,,as 04 without BUFx24 and BUFx16f; stopped
+top_route_06,dei_top,route,-15.5,-76.8,5.3,3804,0,63,,test ports freed at the clock tree and routing only
+top_route_07,dei_top,route,-48.5,-160.7,5.7,5887,0,63,,M8 and M9 straps 2 um at 6.48 um; drop 1.89% VDD and 2.17% VSS
+top_route_08,dei_top,route,-32.7,-507.2,1.0,5280,0,63,,tiles buffered to the gated registers' mean; handed to sign-off

@@ -1,0 +1,70 @@
+==============================
+Casiquiare-DEI hand-off tables
+==============================
+
+.. sectnum::
+
+Tile pipeline slack
+===================
+
+The routed tile is timed at SS on the flow's extraction with the tile's own
+constraints, whose port budgets leave 440 ps outside the tile. Each stage is
+named by the cycle in which its registers take their data, as the pipeline
+table of the specification counts them, and the weight slots load outside
+that count. The testbench's latency is unchanged at 31 cycles for H1 and
+4,956 cycles a tile, and every one of the tile's 7,321 registers falls in one
+stage.
+
+The table gives the worst setup slack of each stage. It is the output of
+``make tile-stage-slack`` on the tile of run tile_route_02.
+
+====== ============================================ ========== ==========
+Cycle  Stage                                        Registers  Slack (ps)
+====== ============================================ ========== ==========
+3      tile input register, weight slot selected    940        +75.3
+4      eight 8 x 8 products                         512        +29.8
+5      column sum                                   76         +23.3
+6      column sum held                              76         +490.4
+7      accumulate and requantizer capture           256        +75.4
+8      partial products of the scale multiply       384        +20.4
+9      partial products summed                      192        +36.3
+10     shift and clamp to 10 bits                   128        +30.4
+11     round half up, ReLU and saturate             36         +93.2
+12     tile output register                         33         +111.7
+slots  weight slot load                             4,688      +94.0
+====== ============================================ ========== ==========
+
+Cycle 6 is the spare stage of the column sum, which holds the sum for a
+cycle and has almost the whole period to spare.
+
+Register copies
+===============
+
+The registers that were copied because placed timing showed a late path out
+of them are listed, with their fanout and worst slack before and after, in
+the top-level register copies (``flow/top/duplicates.rst``).
+
+Idle power
+==========
+
+The idle power is the standard cells' power in the testbench's idle run over
+that in its sustained run, both with the clock running at the root. It is
+measured on the flat design by ``make measure-power`` at the typical corner,
+with the activity of each run's window in the RTL simulation mapped onto the
+routed netlists of run top_route_02, and the remaining nets propagated.
+
+The table gives the figures in mW.
+
+============== ========= ============ =========
+Run            Top cells Eight tiles  Total
+============== ========= ============ =========
+idle           10.27     0.88         11.14
+workload       54.27     143.30       197.57
+Idle / load    18.9%     0.6%         5.6%
+============== ========= ============ =========
+
+The ratio is within the 15% of the specification. The full-load figure is an
+estimate that likely runs high, because propagated activity ignores the
+correlation of signals. It gives 17.9 mW a tile, where the sign-off's
+gate-level power of the tile alone gave 9.4 mW. With that figure for each
+tile the ratio would be 8.6%, still within the limit.

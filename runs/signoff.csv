@@ -1,0 +1,16 @@
+name,figure,value
+dei_tile,bench_load_from_ns,6793.57
+dei_tile,bench_load_to_ns,17794.4
+dei_tile,bench_tile_cycles,4956
+dei_tile,cell_area_um2,4903.92
+dei_tile,core_area_um2,6689.16
+dei_tile,die_area_um2,7054.82
+dei_tile,excepted_endpoints,0
+dei_tile,exceptions,4
+dei_tile,hold_slack_ns,0.002207
+dei_tile,period_ns,0.74
+dei_tile,power_mw,9.61528
+dei_tile,setup_slack_ns,0.02837
+dei_tile,synth_cells,24294
+dei_tile,timed_endpoints,29390
+dei_tile,wire_length_um,146653

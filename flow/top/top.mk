@@ -33,10 +33,10 @@ TOP_ENV = DESIGN_TOP=dei_top FLOW_COMMON=flow/common FLOW_SDC=$(TOP_SDC) \
           TOP_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
           MACRO_LIBS_SS="$(TOP_MACRO_LIBS)" MACRO_LIBS_FF="$(TOP_MACRO_LIBS_FF)"
 
-.PHONY: top top-synth top-floorplan top-pdn top-sources top-place top-cts top-route top-gds
+.PHONY: top top-synth top-floorplan top-pdn top-sources top-place top-cts top-route top-gds top-views
 .PHONY: top-picture top-sdc top-early top-design top-clean
 
-top: top-sdc top-gds top-picture
+top: top-sdc top-gds top-views top-picture
 
 # ------------------------------------------------------------------------------
 # 1 Synthesis
@@ -152,6 +152,23 @@ $(TOP_BUILD)/6_route.gds: $(call stamp,top_gds,$(TOP_BUILD)/6_route.odb $(TILE_G
 	env LAYOUT_DEF=$(TOP_BUILD)/6_route.def LAYOUT_GDS=$@ EXTRA_LEFS="$(MACRO_LEFS) $(TILE_LEF)" \
 	    EXTRA_GDS=$(TILE_GDS) GDS_ALLOW_EMPTY="fakeram*" \
 	    klayout -zz -r flow/common/gds_merge.py > $(TOP_LOGS)/gds.log 2>&1 || { tail -5 $(TOP_LOGS)/gds.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Views for the SoC: abstract, netlist, parasitics and a timing model a corner
+# ------------------------------------------------------------------------------
+
+TOP_VIEWS := $(TOP_BUILD)/views
+
+top-views: $(TOP_VIEWS)/dei_top_ss.lib $(TOP_VIEWS)/dei_top_tt.lib $(TOP_VIEWS)/dei_top_ff.lib
+
+TOP_VIEW_LIBS_ss = $(LIBS_SS) $(SRAM_LIBS) $(TILE_LIB_SS)
+TOP_VIEW_LIBS_tt = $(LIBS_TT) $(SRAM_LIBS) $(BUILD)/tile/views/dei_tile_tt.lib
+TOP_VIEW_LIBS_ff = $(LIBS_FF) $(SRAM_LIBS) $(TILE_LIB_FF)
+
+$(TOP_VIEWS)/dei_top_%.lib: $(call stamp,top_views,$(TOP_BUILD)/6_route.odb $(TOP_SDC) flow/top/views.tcl)
+	env $(TOP_ENV) STAGE_IN=$(TOP_BUILD)/6_route VIEWS_DIR=$(TOP_VIEWS) \
+	    VIEW_CORNER=$* VIEW_LIBS="$(TOP_VIEW_LIBS_$*)" \
+	    $(PNR) -log $(TOP_LOGS)/views_$*.log flow/top/views.tcl > /dev/null
 
 # ------------------------------------------------------------------------------
 # Picture, early sign-off and design check

@@ -51,20 +51,20 @@ The idle power is the standard cells' power in the testbench's idle run over
 that in its sustained run, both with the clock running at the root. It is
 measured on the flat design by ``make measure-power`` at the typical corner,
 with the activity of each run's window in the RTL simulation mapped onto the
-routed netlists of run top_route_02, and the remaining nets propagated.
+routed netlists of run top_route_08, and the remaining nets propagated.
 
 The table gives the figures in mW.
 
 ============== ========= ============ =========
 Run            Top cells Eight tiles  Total
 ============== ========= ============ =========
-idle           10.27     0.88         11.14
-workload       54.27     143.30       197.57
-Idle / load    18.9%     0.6%         5.6%
+idle           9.72      0.88         10.60
+workload       53.21     143.31       196.52
+Idle / load    18.3%     0.6%         5.4%
 ============== ========= ============ =========
 
 The ratio is within the 15% of the specification. The full-load figure is an
 estimate that likely runs high, because propagated activity ignores the
 correlation of signals. It gives 17.9 mW a tile, where the sign-off's
-gate-level power of the tile alone gave 9.4 mW. With that figure for each
-tile the ratio would be 8.6%, still within the limit.
+gate-level power of the tile alone gave 9.6 mW. With that figure for each
+tile the ratio would be 8.1%, still within the limit.

@@ -31,7 +31,9 @@ aclk    1,480 ps  765 ps            AXI4-Lite slave, registers, irq
 
 The insertion limits count the whole path from the pin to a register, through
 the top and a tile. The SoC's clock tree balances against the block's pins, not
-its registers.
+its registers. On the routed block (run top_route_08) the latest register is
+clocked 475 ps after ``clk`` at SS and 298 ps at FF, and 462 ps and 258 ps
+after ``aclk``, with the constraints' derates.
 
 Resets
 ======
@@ -93,4 +95,7 @@ Views
 The hand-off holds, for ``dei_top`` and for ``dei_tile``, the GDS, the LEF
 abstract, Liberty views at the slow, typical and fast corners, the netlist,
 the parasitics (SPEF) and the constraints of each mode. The Makefile builds
-them.
+them (``make tile-views`` and ``make top-views``, under ``build/tile/views``
+and ``build/top/views``). Each Liberty view is written in a session with its
+own corner alone, from the functional constraints without their driving
+cells, and its timing arcs hold the block's own clock insertion.

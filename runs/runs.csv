@@ -19,3 +19,4 @@ top_route_06,dei_top,route,-15.5,-76.8,5.3,3804,0,63,,test ports freed at the cl
 top_route_07,dei_top,route,-48.5,-160.7,5.7,5887,0,63,,M8 and M9 straps 2 um at 6.48 um; drop 1.89% VDD and 2.17% VSS
 top_route_08,dei_top,route,-32.7,-507.2,1.0,5280,0,63,,tiles buffered to the gated registers' mean; handed to sign-off
 tile_route_02,dei_tile,route,20.4,0.0,4.8,,0,73.7,26503,SLVT clock tree; views on the extraction; sign-off setup +28.4 and hold +2.2 ps; SIGNOFF PASS
+signoff_top_02,dei_top,signoff,-33.4,-395.7,-17.7,,0,62.7,104001,whole sign-off of top_route_08: 26 passed; slack, electrical, record and crossings failed

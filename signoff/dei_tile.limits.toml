@@ -23,3 +23,9 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0    # scan shift, 100 MHz
 uncertainty_ns = [0.010, 0.025]
+
+# Outline: 1.5:1 at 70% utilization, from the routed tile of RTL freeze
+# (die 102.870 x 68.580 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 7060

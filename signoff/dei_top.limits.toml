@@ -76,6 +76,12 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Outline: 2:1 at 62% utilization, from the routed top of RTL freeze
+# (die 551.664 x 275.940 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 152300
+
 # Throughput
 [[goal]]
 figure = "bench_tile_cycles"

@@ -75,6 +75,7 @@ module dei_top
   logic                    axi_rst_n;
 
   logic win_ready;
+  logic gate_ready;
   logic busy;
   logic gate_busy;
   logic wt_wr_req;
@@ -87,7 +88,7 @@ module dei_top
     .aclk       (aclk),
     .aresetn    (aresetn),
     .scan_mode  (scan_mode),
-    .win_ready  (win_ready),
+    .win_ready  (gate_ready),
     .busy       (gate_busy),
     .wt_wr_req  (wt_wr_req),
     .unit_rst_n (unit_rst_n),
@@ -182,6 +183,7 @@ module dei_top
     .win_parity   (win_parity),
     .win_tile     (win_tile),
     .win_take     (win_take),
+    .gate_ready   (gate_ready),
     .out_done     (vin_out_done),
     .out_done_buf (out_done_buf),
     .drop_event   (drop_event)

@@ -30,6 +30,9 @@ module dei_vin
   output logic [TILE_NUM_W-1:0]   win_tile,
   input  logic                    win_take,
 
+  // Root clock gate
+  output logic                    gate_ready,
+
   // Output unit
   input  logic                    out_done,
   input  logic                    out_done_buf,
@@ -254,6 +257,21 @@ module dei_vin
   assign win_parity = buffer_parity_q[take_q];
   assign win_tile   = buffer_tile_q[take_q];
 
+  // Copy of win_ready for the root gate's enable flop, which is clocked ahead
+  // of the tree. It is registered from the next state, so it equals win_ready
+  // in every cycle, and is placed beside the gate instead of with the state.
+  logic take_d;
+
+  assign take_d = take_q ^ win_take;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      gate_ready <= 1'b0;
+    end else begin
+      gate_ready <= buffer_state_d[take_d] == BUFFER_FULL;
+    end
+  end
+
   // ==========================================================================
   // Checks
   // ==========================================================================
@@ -279,6 +297,7 @@ module dei_vin
   always_ff @(posedge clk) begin
     if (core_rst_n && reset_seen) begin
       a_take: assert (!win_take || win_ready);
+      a_gate_copy: assert (gate_ready == win_ready);
       a_free: assert (!out_done || buffer_state_q[out_done_buf] == BUFFER_BUSY);
       a_fill: assert (!start || buffer_state_q[fill_q] == BUFFER_FREE);
       a_drop: assert (!(restart && malformed && drop_backlog_q));

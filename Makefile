@@ -38,14 +38,16 @@ include $(sort $(filter-out tools/tools.mk,$(wildcard tools/*.mk)))
 include flow/tile/tile.mk
 include $(wildcard flow/top/*.mk)
 include flow/measure/measure.mk
+include flow/handoff/handoff.mk
 
 .PHONY: help
 
 help:
 	@echo "Tile stages: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-gds tile-views"
-	@echo "Tile checks: tile-check tile-equiv tile-picture tile-early"
+	@echo "Tile checks: tile-check tile-picture tile-early, and equiv-tile for equivalence"
 	@echo "All of the tile: tile, and tile-clean to start again"
 	@echo "Top stages: as flow/top/top.mk lists them"
+	@echo "Hand-off: handoff handoff-check handoff-check-faults"
 
 # ==============================================================================
 # Top-level floorplan check
@@ -64,15 +66,15 @@ top-check: $(BUILD)/top/4_place.odb flow/check_floorplan.tcl flow/top/floorplan_
 # SLVT share across the hierarchy
 # ==============================================================================
 
-VT_SHARE = python3 flow/check_vt_share.py $(BUILD)/top/6_route.def --block dei_tile $(BUILD)/tile/6_route.def
+VT_SHARE = python3 flow/check_vt_share.py $(BUILD)/top/7_eco.def --block dei_tile $(BUILD)/tile/6_route.def
 
 .PHONY: vt-share vt-share-faults
 
-vt-share: $(BUILD)/top/6_route.odb $(BUILD)/tile/6_route.odb
+vt-share: $(BUILD)/top/7_eco.odb $(BUILD)/tile/6_route.odb
 	$(VT_SHARE)
 
 # The routed cells against a limit of 5% must fail
-vt-share-faults: $(BUILD)/top/6_route.odb $(BUILD)/tile/6_route.odb
+vt-share-faults: $(BUILD)/top/7_eco.odb $(BUILD)/tile/6_route.odb
 	@if $(VT_SHARE) --limit 5 > $(BUILD)/vt_share_fault.log; then \
 	    echo "VT SHARE FAULTS FAIL: a limit of 5% passed"; exit 1; \
 	else \
@@ -119,6 +121,8 @@ ci-top: ci-tile
 	python3 flow/check_slack.py dei_top place $(BUILD)/top/reports/4_place/worst_slack.rpt
 	python3 flow/check_slack.py dei_top route $(BUILD)/top/reports/6_route/worst_slack.rpt --hold \
 	    --drc $(BUILD)/top/reports/6_route/drc.rpt
+	python3 flow/check_slack.py dei_top eco $(BUILD)/top/reports/7_eco/worst_slack.rpt --hold \
+	    --drc $(BUILD)/top/reports/7_eco/drc.rpt
 	signoff run signoff/dei_top.toml -j $(CI_JOBS) --early $(BUILD)/top/4_place.def --out $(CI_OUT)/top_early
 	$(MAKE) equiv-top scan-shift-top vt-share
 
@@ -128,10 +132,13 @@ ci-top: ci-tile
 
 .PHONY: signoff
 
-# Every level is judged even when an earlier one fails
+# Every level and every check of the project's own is judged even when an
+# earlier one fails
 signoff: tile top
 	status=0; \
 	signoff run signoff/dei_tile.toml -j $(CI_JOBS) --out $(BUILD)/signoff/dei_tile || status=1; \
 	signoff run signoff/dei_top.toml -j $(CI_JOBS) --out $(BUILD)/signoff/dei_top || status=1; \
-	$(MAKE) four-state scan-shift-tile scan-shift-top || status=1; \
+	for check in tile-check top-check four-state scan-shift-tile scan-shift-top vt-share measure; do \
+	    $(MAKE) $$check || status=1; \
+	done; \
 	exit $$status

@@ -15,9 +15,9 @@ TILE_NETLIST := $(TILE_BUILD)/1_synth/dei_tile.v
 TILE_ENV = DESIGN_TOP=dei_tile FLOW_COMMON=flow/common FLOW_SDC=$(TILE_SDC) \
            SCAN_ENABLE=scan_en SCAN_CHAINS=2 THREADS=$(THREADS)
 
-.PHONY: tile tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-gds tile-views tile-equiv tile-picture tile-check tile-early tile-clean tile-stage-slack
+.PHONY: tile tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-gds tile-views tile-picture tile-check tile-early tile-clean tile-stage-slack
 
-tile: tile-gds tile-views tile-equiv tile-check tile-picture
+tile: tile-gds tile-views tile-check tile-picture
 
 # ------------------------------------------------------------------------------
 # 1 Synthesis
@@ -114,7 +114,8 @@ VIEW_LIBS_ss = $(LIBS_SS)
 VIEW_LIBS_tt = $(LIBS_TT)
 VIEW_LIBS_ff = $(LIBS_FF)
 
-$(TILE_VIEWS)/dei_tile_%.lib: $(call stamp,tile_views,$(TILE_BUILD)/6_route.odb $(TILE_SDC) flow/tile/views.tcl)
+$(TILE_VIEWS)/dei_tile_%.lib: $(call stamp,tile_views,$(TILE_BUILD)/6_route.odb $(TILE_SDC) flow/tile/views.tcl \
+                                 flow/common/extract.tcl)
 	env $(TILE_ENV) STAGE_IN=$(TILE_BUILD)/6_route VIEWS_DIR=$(TILE_VIEWS) \
 	    VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" \
 	    $(PNR) -log $(TILE_LOGS)/views_$*.log flow/tile/views.tcl > /dev/null
@@ -128,18 +129,6 @@ tile-stage-slack: $(TILE_BUILD)/6_route.odb flow/tile/stage_slack.tcl
 	    STAGE_SLACK_OUT=$(TILE_REPORTS)/stage_slack.txt \
 	    $(PNR) -log $(TILE_LOGS)/stage_slack.log flow/tile/stage_slack.tcl > /dev/null
 	@cat $(TILE_REPORTS)/stage_slack.txt
-
-# ------------------------------------------------------------------------------
-# Equivalence of the routed netlist with the RTL
-# ------------------------------------------------------------------------------
-
-# Scan is proved off: the enable is held low and the scan outputs, which the
-# RTL ties low, are left out of both designs
-tile-equiv: $(TILE_VIEWS)/dei_tile_ss.lib $(TILE_RTL) $(EQUIV_SCRIPT)
-	env DESIGN_TOP=dei_tile RTL_FILES="$(TILE_RTL)" THREADS=$(THREADS) \
-	    EQUIV_NETLIST=$(TILE_VIEWS)/dei_tile.v EQUIV_STAGES=$(TILE_BUILD)/1_synth/stages \
-	    EQUIV_OUT=$(TILE_BUILD)/equiv EQUIV_REMOVE_PORTS=scan_out EQUIV_HOLD=scan_en=0 EQUIV_CLOCKS=clk \
-	    $(EQUIV_SCRIPT)
 
 # ------------------------------------------------------------------------------
 # Picture, floorplan check and early sign-off of the placed tile

@@ -38,11 +38,9 @@ set_propagated_clock [all_clocks]
 # Views
 # ------------------------------------------------------------------------------
 
-# The timer takes the extraction only through SPEF
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef $views/dei_tile_$corner.spef
-write_spef $spef
-read_spef $spef
+set spef     $views/dei_tile_$corner.spef
+set spef_out $spef
+source $::env(FLOW_COMMON)/extract.tcl
 write_timing_model -library_name dei_tile_$corner -cell_name dei_tile $views/dei_tile_$corner.lib
 
 if {$corner eq "ss"} {

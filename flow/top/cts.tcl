@@ -72,6 +72,20 @@ foreach inst [$block getInsts] {
 }
 puts "SRAMs: [llength $sram_pins] clock pins taken off the trees"
 
+# The tiles' clock pins come off too, and get branches of their own below
+set tile_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    set iterm [$inst findITerm clk]
+    if {[$iterm getNet] ne $gated_net} {
+      error "[$inst getName]/clk is not on the gated clock"
+    }
+    lappend tile_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "Root: [llength $tile_pins] tile clock pins taken off the gated tree"
+
 # ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
@@ -256,14 +270,80 @@ foreach {tree head_pins} [list clk_free [list [$root_inst findITerm A]] aclk [[$
 detailed_placement
 
 # ------------------------------------------------------------------------------
+# Tile clock branches
+# ------------------------------------------------------------------------------
+
+# The tree builder hung the tiles on leaves of its own, and those of the
+# tiles farthest from the root came 30 to 45 ps after the gated registers'
+# mean, which no delay can take back. Each tile gets a branch of its own from
+# a buffer on the root gate's output: a row of tree buffers along the north
+# strip to the tile's pin column, and down to the pin, through the row
+# channel for the lower row, with no span over tile_branch_span. The branch
+# arrives early and the balance below delays it.
+set branch_master [[ord::get_db] findMaster $tile_branch_buffer]
+set span          [expr {round($tile_branch_span * $dbu)}]
+lassign [$gate_inst getLocation] root_x root_y
+set branch_root   [odb::dbInst_create $block $branch_master clk_tile_root]
+set branch_net    [odb::dbNet_create $block clk_tile_root_net]
+$branch_net setSigType CLOCK
+[$branch_root findITerm A] connect $gated_net
+[$branch_root findITerm Y] connect $branch_net
+$branch_root setLocation [expr {$root_x - int(2.0 * $dbu)}] $root_y
+$branch_root setPlacementStatus PLACED
+
+proc branch_point {name master x y source} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net    [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+foreach iterm $tile_pins {
+  set inst [$iterm getInst]
+  set box  [$inst getBBox]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set lower  [expr {[$inst getOrient] eq "MX"}]
+  set prefix "clk_tile_[$inst getId]"
+  set net    $branch_net
+  set x      $root_x
+  set count  0
+
+  # Along the north strip to the pin's column
+  set steps [expr {int(ceil(abs($pin_x - $root_x) / double($span)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$root_x + ($pin_x - $root_x) * $step / double($steps)}]
+    set net [branch_point ${prefix}_$count $branch_master $x $root_y $net]
+    incr count
+  }
+
+  # Down to the pin, through the row channel for the lower row
+  if {$lower} {
+    set net [branch_point ${prefix}_$count $branch_master $pin_x \
+               [expr {[$box yMax] + round($row_channel / 2 * $dbu)}] $net]
+    incr count
+  }
+  $iterm connect $net
+  puts [format "Root: %s on a branch of %d buffers" [$inst getName] [expr {$count + 1}]]
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Balance of the tiles
 # ------------------------------------------------------------------------------
 
 # A tile's registers are clocked its own insertion after its clock pin, which
 # its timing view gives as max_clock_tree_path, taken here as the mean of the
-# rise table. The tree builder balanced the tiles' pins on a tree of their
-# own, which can end early. Where a tile's registers would come more than half
-# a buffer ahead of the gated registers' mean, buffers go in front of its pin.
+# rise table. Buffers go in front of a tile's pin one at a time, each the one
+# of the delay buffers that brings the tile's registers nearest the gated
+# registers' mean, tried in place and timed before it is kept, and none is
+# kept that would leave the tile further from the mean.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set channel [open $::env(TILE_LIB_SS)]
 set text [read $channel]
 close $channel
@@ -275,35 +355,62 @@ foreach value [split $values ,] {
   set tile_insertion [expr {$tile_insertion + $value / double([llength [split $values ,]])}]
 }
 
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $tile_master} {
-    continue
-  }
-  set iterm    [$inst findITerm clk]
-  set pin      [get_pins "[get_full_name [get_cells [$inst getName]]]/clk"]
+proc insert_in_front {iterm master name x y} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net    [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc take_out {iterm buffer} {
+  set net    [$iterm getNet]
+  set source [[$buffer findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $source
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+proc tile_error {pin} {
+  upvar target target tile_insertion tile_insertion
+  expr {$target - [get_property $pin arrival_max_rise] - $tile_insertion}
+}
+
+set delay_masters [lmap name $delay_buffers {[ord::get_db] findMaster $name}]
+foreach iterm $tile_pins {
+  set inst [$iterm getInst]
+  set pin  [get_pins "[get_full_name [get_cells [$inst getName]]]/clk"]
   lassign [$iterm getAvgXY] found x y
-  set added 0
-  set step 0.0
-  while {1} {
-    set registers [expr {[get_property $pin arrival_max_rise] + $tile_insertion}]
-    if {$target - $registers <= $step / 2.0 || $added >= $max_delay_buffers} {
+  set kept {}
+  while {[llength $kept] < $max_delay_buffers} {
+    set error [expr {abs([tile_error $pin])}]
+    set best  ""
+    foreach master $delay_masters {
+      set trial [insert_in_front $iterm $master clkdelay_trial $x $y]
+      estimate_parasitics -placement
+      set trial_error [expr {abs([tile_error $pin])}]
+      take_out $iterm $trial
+      if {$trial_error < $error} {
+        set error $trial_error
+        set best  $master
+      }
+    }
+    if {$best eq ""} {
       break
     }
-    set buffer [odb::dbInst_create $block $delay_master "clkdelay_[$inst getId]_$added"]
-    set net    [odb::dbNet_create $block "clkdelay_[$inst getId]_${added}_net"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    estimate_parasitics -placement
-    set step [expr {[get_property $pin arrival_max_rise] + $tile_insertion - $registers}]
-    incr added
+    insert_in_front $iterm $best "clkdelay_[$inst getId]_[llength $kept]" $x $y
+    lappend kept [$best getName]
   }
-  puts [format "Balance: %s delayed by %d buffers, registers at %.1f ps against %.1f ps" \
-    [$inst getName] $added [expr {[get_property $pin arrival_max_rise] + $tile_insertion}] $target]
+  estimate_parasitics -placement
+  puts [format "Balance: %s delayed by %d buffers (%s), registers at %.1f ps against %.1f ps" \
+    [$inst getName] [llength $kept] [join $kept " "] [expr {$target - [tile_error $pin]}] $target]
 }
 detailed_placement
 

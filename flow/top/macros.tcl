@@ -228,11 +228,15 @@ set strip_y1 [expr {$north_edge - [microns [[[dict get $bank_a 0] getMaster] get
 set root_box [list [expr {$die_width / 2 - 4.0}] [expr {($strip_y0 + $strip_y1) / 2 - 2.0}] \
                    [expr {$die_width / 2 + 4.0}] [expr {($strip_y0 + $strip_y1) / 2 + 2.0}]]
 
-set root_busy [find_instances SDFH* $root_busy_pattern]
-if {[llength $root_busy] != 1} {
-  error "expected one busy copy for the root gate, found [llength $root_busy]"
+set root_copies {}
+foreach pattern [list $root_busy_pattern $root_ready_pattern] {
+  set copy [find_instances SDFH* $pattern]
+  if {[llength $copy] != 1} {
+    error "expected one register for the root gate matching $pattern, found [llength $copy]"
+  }
+  lappend root_copies {*}$copy
 }
-hold_in_region clock_root $root_box [concat $root_gate $root_enable $root_busy]
+hold_in_region clock_root $root_box [concat $root_gate $root_enable $root_copies]
 
 # ------------------------------------------------------------------------------
 # Weight broadcast

@@ -29,23 +29,99 @@ source [file join [file dirname [info script]] scan_chains.tcl]
 source [file join [file dirname [info script]] pins.tcl]
 
 # ------------------------------------------------------------------------------
+# Tile chain ports
+# ------------------------------------------------------------------------------
+
+# A chain port's net is built here as a row of buffers: one at the port, one
+# beside the tile's chain pin, and for the lower row one in the row channel.
+# The lower row's pins face the south stripe, so its nets cross both rows of
+# tiles, where no buffer can stand. The spans between these buffers are kept
+# from repair, which would lead them round the tiles in many buffers, and
+# their buffers stay where they are put until legalization. The short net
+# between pin buffer and tile pin stays free, so that hold is repaired there
+# like on any other net.
+proc chain_buffer {iterm master name x y} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net    [$iterm getNet]
+  set short  [odb::dbNet_create $block "${name}_net"]
+  $iterm disconnect
+  $iterm connect $short
+  if {[$iterm isInputSignal]} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $short
+  } else {
+    [$buffer findITerm A] connect $short
+    [$buffer findITerm Y] connect $net
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus FIRM
+  return $buffer
+}
+
+set block        [ord::get_db_block]
+set chain_master [[ord::get_db] findMaster $chain_buffer_cell]
+set dbu          [$block getDbUnitsPerMicron]
+set pin_gap      [expr {round($chain_pin_gap * $dbu)}]
+set channel_gap  [expr {round($row_channel / 2 * $dbu)}]
+set chain_cells  {}
+set held_nets    {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} {
+    continue
+  }
+  set lower [expr {[$inst getOrient] eq "MX"}]
+  set box   [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match scan_in* $pin] && ![string match scan_out* $pin]} {
+      continue
+    }
+    set input [$iterm isInputSignal]
+    set far   [expr {$input ? "A" : "Y"}]
+    set port  [lindex [[$iterm getNet] getBTerms] 0]
+    if {$port eq ""} {
+      error "[$inst getName]/$pin does not meet a port"
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set port_box [[lindex [$port getBPins] 0] getBBox]
+    set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set port_y   [$port_box yMin]
+    set name [string cat chain_ [string map {[ _ ] {}} [$port getName]]]
+
+    set buffer [chain_buffer $iterm $chain_master ${name}_pin $pin_x \
+                  [expr {$lower ? [$box yMin] - $pin_gap : [$box yMax] + $pin_gap}]]
+    lappend chain_cells $buffer
+    if {$lower} {
+      set buffer [chain_buffer [$buffer findITerm $far] $chain_master ${name}_row $pin_x \
+                    [expr {[$box yMax] + $channel_gap}]]
+      lappend chain_cells $buffer
+      lappend held_nets [[[lindex $chain_cells end-1] findITerm $far] getNet]
+    }
+    set buffer [chain_buffer [$buffer findITerm $far] $chain_master ${name}_port $port_x \
+                  [expr {$port_y - $pin_gap}]]
+    lappend chain_cells $buffer
+    lappend held_nets [[[lindex $chain_cells end-1] findITerm $far] getNet] [[$buffer findITerm $far] getNet]
+  }
+}
+
+# Every chain through a tile has an input and an output pin, each with two
+# buffers in the upper row and three in the lower
+if {[llength $chain_cells] != 5 * $tile_chains} {
+  error "expected [expr {5 * $tile_chains}] chain buffers, found [llength $chain_cells]"
+}
+set_dont_touch [get_nets [lmap net $held_nets {$net getName}]]
+puts "Scan: [llength $chain_cells] chain buffers, [llength $held_nets] nets held"
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
-# The tiles' own chains join pins on the north edge to the pin edges of the
-# tiles, the lower row's straight across the array, which only the top signal
-# layer crosses and where no buffer can stand. Their nets keep to that layer
-# and are left unbuffered, because the repairs would lead them round the
-# array and make them slower.
-set tile_chain_ports {}
-for {set chain 0} {$chain < $tile_chains} {incr chain} {
-  lappend tile_chain_ports "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"
-}
-set tile_chain_nets [get_nets -of_objects [get_ports $tile_chain_ports]]
-set_net_routing -layers $chain_layer $tile_chain_nets
-set_dont_touch $tile_chain_nets
-
 global_placement -timing_driven -routability_driven -density $place_density
+
+foreach buffer $chain_cells {
+  $buffer setPlacementStatus PLACED
+}
 
 # The column and broadcast regions guided global placement only, so that
 # repair buffers and the legalizer may use the whole core
@@ -63,6 +139,8 @@ foreach name {west_units east_units upper_broadcast lower_broadcast} {
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 

@@ -26,7 +26,9 @@ file mkdir $reports
 # ------------------------------------------------------------------------------
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -congestion_report_file $reports/congestion.rpt
 
 estimate_parasitics -global_routing
@@ -55,10 +57,8 @@ check_placement -verbose
 # Reports
 # ------------------------------------------------------------------------------
 
-# The timer takes the extraction only through SPEF
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(STAGE_OUT).spef
-read_spef $::env(STAGE_OUT).spef
+set spef_out $::env(STAGE_OUT).spef
+source $::env(FLOW_COMMON)/extract.tcl
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded > $reports/setup_$corner.rpt
   report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded > $reports/hold_$corner.rpt

@@ -93,6 +93,7 @@ set broadcast_registers {st1_data st1_slot st1_load q1_scale q1_shift q1_relu q1
 set root_gate_pattern   *u_root_gate.*
 set root_enable_pattern *gate_enable*
 set root_busy_pattern   *u_sequencer.gate_busy*
+set root_ready_pattern  *u_vin.gate_ready*
 set root_buffer         BUFx12f_ASAP7_75t_SL
 
 # ------------------------------------------------------------------------------
@@ -105,7 +106,10 @@ set max_skew        30        ;# ps
 set sram_leaf_buffer BUFx8_ASAP7_75t_SL
 set sram_clock_advance 70     ;# ps at the slow corner, about 40 at the fast one
 set delay_buffer    BUFx2_ASAP7_75t_R
+set delay_buffers   {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} ;# tiles' balance, by delay
 set max_delay_buffers 16
+set tile_branch_buffer BUFx12f_ASAP7_75t_SL ;# tiles' own clock branches
+set tile_branch_span   60     ;# um at most between two of their buffers
 set cts_setup_margin 5        ;# ps
 set cts_hold_margin  5        ;# ps, left for the fast corner's extraction
 
@@ -124,11 +128,19 @@ set corner_keepout  6.0
 
 set signal_layers   M2-M7
 set clock_layers    M4-M7
-set layer_adjustment 0.25     ;# share of each layer's tracks held back in global routing
+# Share of each layer's tracks held back in global routing. M6 loses a
+# further 12% to the power straps, and over the SRAMs it is the only layer
+# that runs along x, so the layers along x keep less in hand than the rest.
+set layer_adjustments {
+  M2-M7  0.25
+  M2     0.20
+  M4     0.15
+  M6     0.15
+}
 set route_setup_margin 0      ;# ps
 set route_hold_margin  5      ;# ps
-set chain_layer     M7        ;# tiles' scan chain ports, over the array
-set tile_chains     16
+set eco_setup_margin   2      ;# ps, on the routed extraction
+set eco_hold_margin    3      ;# ps
 
 # ------------------------------------------------------------------------------
 # Power grid
@@ -163,6 +175,12 @@ set bump_pad        16.0
 set place_density   0.62
 set setup_margin    10        ;# ps, held back for the clock tree
 set scan_band       10.0      ;# band height of the chain serpentine
+
+# Chains through the tiles, two a tile, with the buffers of their port nets
+# beside each tile pin and, for the lower row, in the row channel
+set tile_chains     16
+set chain_buffer_cell BUFx8_ASAP7_75t_R
+set chain_pin_gap   3.0       ;# um from the tile's pin edge to its pin buffer
 
 # Top chains by clock, after the tiles' sixteen
 set scan_chains {

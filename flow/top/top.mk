@@ -33,7 +33,7 @@ TOP_ENV = DESIGN_TOP=dei_top FLOW_COMMON=flow/common FLOW_SDC=$(TOP_SDC) \
           TOP_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
           MACRO_LIBS_SS="$(TOP_MACRO_LIBS)" MACRO_LIBS_FF="$(TOP_MACRO_LIBS_FF)"
 
-.PHONY: top top-synth top-floorplan top-pdn top-sources top-place top-cts top-route top-gds top-views
+.PHONY: top top-synth top-floorplan top-pdn top-sources top-place top-cts top-route top-eco top-gds top-views
 .PHONY: top-picture top-sdc top-early top-design top-clean
 
 top: top-sdc top-gds top-views top-picture
@@ -136,20 +136,34 @@ $(TOP_BUILD)/5_cts.odb: $(call stamp,top_cts,$(TOP_BUILD)/4_place.odb $(TOP_SDC)
 top-route: $(TOP_BUILD)/6_route.odb
 
 $(TOP_BUILD)/6_route.odb: $(call stamp,top_route,$(TOP_BUILD)/5_cts.odb $(TOP_SDC) $(TOP_SCRIPTS) \
-    flow/top/route.tcl)
+    flow/top/route.tcl flow/common/extract.tcl)
 	env $(TOP_ENV) STAGE_IN=$(TOP_BUILD)/5_cts STAGE_OUT=$(TOP_BUILD)/6_route \
 	    STAGE_REPORTS=$(TOP_REPORTS)/6_route \
 	    $(PNR) -log $(TOP_LOGS)/6_route.log flow/top/route.tcl > /dev/null
 	@cat $(TOP_REPORTS)/6_route/worst_slack.rpt $(TOP_REPORTS)/6_route/tns.rpt
 
 # ------------------------------------------------------------------------------
+# 7 Timing ECO on the routed database, read by the views and sign-off
+# ------------------------------------------------------------------------------
+
+top-eco: $(TOP_BUILD)/7_eco.odb
+
+$(TOP_BUILD)/7_eco.odb: $(call stamp,top_eco,$(TOP_BUILD)/6_route.odb $(TOP_SDC) $(TOP_SCRIPTS) \
+    flow/top/eco.tcl flow/common/extract.tcl)
+	env $(TOP_ENV) STAGE_IN=$(TOP_BUILD)/6_route STAGE_OUT=$(TOP_BUILD)/7_eco \
+	    STAGE_REPORTS=$(TOP_REPORTS)/7_eco \
+	    $(PNR) -log $(TOP_LOGS)/7_eco.log flow/top/eco.tcl > /dev/null
+	@grep -h "^ECO:" $(TOP_LOGS)/7_eco.log
+	@cat $(TOP_REPORTS)/7_eco/worst_slack.rpt $(TOP_REPORTS)/7_eco/tns.rpt
+
+# ------------------------------------------------------------------------------
 # GDS with the tiles' layouts; the SRAMs have abstracts alone
 # ------------------------------------------------------------------------------
 
-top-gds: $(TOP_BUILD)/6_route.gds
+top-gds: $(TOP_BUILD)/7_eco.gds
 
-$(TOP_BUILD)/6_route.gds: $(call stamp,top_gds,$(TOP_BUILD)/6_route.odb $(TILE_GDS) flow/common/gds_merge.py)
-	env LAYOUT_DEF=$(TOP_BUILD)/6_route.def LAYOUT_GDS=$@ EXTRA_LEFS="$(MACRO_LEFS) $(TILE_LEF)" \
+$(TOP_BUILD)/7_eco.gds: $(call stamp,top_gds,$(TOP_BUILD)/7_eco.odb $(TILE_GDS) flow/common/gds_merge.py)
+	env LAYOUT_DEF=$(TOP_BUILD)/7_eco.def LAYOUT_GDS=$@ EXTRA_LEFS="$(MACRO_LEFS) $(TILE_LEF)" \
 	    EXTRA_GDS=$(TILE_GDS) GDS_ALLOW_EMPTY="fakeram*" \
 	    klayout -zz -r flow/common/gds_merge.py > $(TOP_LOGS)/gds.log 2>&1 || { tail -5 $(TOP_LOGS)/gds.log; exit 1; }
 
@@ -165,8 +179,8 @@ TOP_VIEW_LIBS_ss = $(LIBS_SS) $(SRAM_LIBS) $(TILE_LIB_SS)
 TOP_VIEW_LIBS_tt = $(LIBS_TT) $(SRAM_LIBS) $(BUILD)/tile/views/dei_tile_tt.lib
 TOP_VIEW_LIBS_ff = $(LIBS_FF) $(SRAM_LIBS) $(TILE_LIB_FF)
 
-$(TOP_VIEWS)/dei_top_%.lib: $(call stamp,top_views,$(TOP_BUILD)/6_route.odb $(TOP_SDC) flow/top/views.tcl)
-	env $(TOP_ENV) STAGE_IN=$(TOP_BUILD)/6_route VIEWS_DIR=$(TOP_VIEWS) \
+$(TOP_VIEWS)/dei_top_%.lib: $(call stamp,top_views,$(TOP_BUILD)/7_eco.odb $(TOP_SDC) flow/top/views.tcl)
+	env $(TOP_ENV) STAGE_IN=$(TOP_BUILD)/7_eco VIEWS_DIR=$(TOP_VIEWS) \
 	    VIEW_CORNER=$* VIEW_LIBS="$(TOP_VIEW_LIBS_$*)" \
 	    $(PNR) -log $(TOP_LOGS)/views_$*.log flow/top/views.tcl > /dev/null
 

@@ -1,0 +1,125 @@
+# ==============================================================================
+# eco.tcl
+# Timing ECO on the routed top
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_COMMON)/read_corners.tcl
+read_db $::env(STAGE_IN).odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_COMMON)/release_scan_enable.tcl
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+read_spef $::env(STAGE_IN).spef
+
+set block [ord::get_db_block]
+set reports $::env(STAGE_REPORTS)
+file mkdir $reports
+
+proc slack_line {} {
+  format "setup %s ps, hold %s ps" \
+    [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::worst_slack_cmd min] 1]
+}
+puts "ECO: routed, [slack_line]"
+
+# ------------------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------------------
+
+# Each cell's master before the edits, so that only new and resized cells
+# move in legalization and only their nets are routed again
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
+set changed {}
+set locked  {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - [llength $changed])}]
+puts "ECO: [llength $changed] cells added or resized, $removed removed"
+
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net on a changed cell are taken off, so that the router
+# joins the new pins instead of the old ones
+set rerouted 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+puts "ECO: $rerouted nets to route again"
+global_route -end_incremental
+
+set top_signal [lindex [split $signal_layers -] 1]
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_signal
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+set spef_out $::env(STAGE_OUT).spef
+source $::env(FLOW_COMMON)/extract.tcl
+puts "ECO: rerouted, [slack_line]"
+
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded > $reports/setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded > $reports/hold_$corner.rpt
+}
+report_worst_slack -max > $reports/worst_slack.rpt
+report_worst_slack -min >> $reports/worst_slack.rpt
+report_tns > $reports/tns.rpt
+report_clock_skew > $reports/skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_design_area > $reports/area.rpt
+check_antennas -report_file $reports/antenna.rpt
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+write_db      $::env(STAGE_OUT).odb
+write_def     $::env(STAGE_OUT).def
+write_verilog $::env(STAGE_OUT).v

@@ -42,4 +42,3 @@ export PNR_HOOK_PLACE_REPORT := tools/hooks/place_report.tcl
 # ------------------------------------------------------------------------------
 
 SIM           = poppy sim
-EQUIV_SCRIPT := tools/equiv.sh

@@ -34,15 +34,43 @@ Cycle  Stage                                        Registers  Slack (ps)
 slots  weight slot load                             4,688      +94.0
 ====== ============================================ ========== ==========
 
-Cycle 6 is the spare stage of the column sum, which holds the sum for a
-cycle and has almost the whole period to spare.
+Cycle 6 holds the column sum for a cycle. The pipeline from the last read to
+the write is 14 cycles long, because the sequencer's schedule around the
+skip concatenation and the H1 latency of 31 cycles are built on that count,
+and the logic after the read fills 13 stages at this clock. The spare stage
+stands after the column sum so that the route from each column's adder tree
+to its accumulator has a cycle of its own. In the routed tile the
+accumulators lie beside their columns, so the stage is a register-to-register
+hop with almost the whole period to spare. Moving part of the adder tree
+into it would lift cycle 5 (+23.3 ps) but not the tightest stage, cycle 8
+(+20.4 ps), and the tile's setup at sign-off is +28.4 ps, so the stages were
+left as they are.
 
 Register copies
 ===============
 
-The registers that were copied because placed timing showed a late path out
-of them are listed, with their fanout and worst slack before and after, in
-the top-level register copies (``flow/top/duplicates.rst``).
+The top's registers that were copied because placed timing showed a late
+path out of them are listed, with their fanout and worst slack before and
+after, in the top-level register copies (``flow/top/duplicates.rst``).
+
+The tile's tap, clear and requantize controls reach all 32 multiply
+accumulates, so they are copied by design in the RTL, and no copy was added
+from placed timing. The table lists them, with the loads of one bit of one
+copy.
+
+=================================== ================================ ============
+Register                            Copies                           Loads a bit
+=================================== ================================ ============
+control ``slot_select`` (tap)       8, one for each half column      32
+control ``acc_first`` (clear)       4, one for each accumulator      32
+control ``acc_capture`` (requant.)  4, one for each accumulator      32
+tile ``activation``                 4, one for each column           8
+requantizer shift                   2 a column, one for each half    under 32
+=================================== ================================ ============
+
+Their worst setup slacks are those of cycles 3 (the tap selects, +75.3 ps),
+7 (clear and capture, +75.4 ps) and 10 (shift, +30.4 ps) in the table of the
+tile's stages.
 
 Idle power
 ==========

@@ -1,22 +1,22 @@
-run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,util_pct,cells,note
-top_place_01,dei_top,place,-939.0,-268078.7,,1.36,,64,,tile views; no timing repair at placement
-top_place_02,dei_top,place,-234.6,-21666.8,,,,64,,setup repair with 10 ps margin at placement
-top_place_03,dei_top,place,-19.6,-196.6,,7.25,,68,142182,output link; copies; bank-end F0 registers; west region
-top_place_04,dei_top,place,-148.9,-75196.7,,5.08,,64,178867,die 561.168 x 280.530; west region overfills routes
-top_place_05,dei_top,place,4.4,0.0,,1.30,,60,105866,west region dropped
-top_place_06,dei_top,place,-24.8,-24.8,,1.34,,62,,die 551.664 x 275.940; vin ready takes the tile end in one cycle
-top_place_07,dei_top,place,37.2,0.0,,1.31,,62,,receiver takes the tile end from its own register
-top_place_08,dei_top,place,-77.6,-240.9,,1.31,,62,,chain ports back on the north edge
-top_place_09,dei_top,place,-67.4,-233.2,,1.32,,62,,chain port nets held to M7
-top_place_10,dei_top,place,42.5,0.0,23.7,1.40,,62,104926,chain port nets on M7 without buffers
-tile_route_01,dei_tile,route,15.1,0.0,3.6,,0,75.0,27125,first full tile pass; sign-off timing at SS and FF; scan_out[0] lacked a port buffer in the first routed sign-off
-top_route_01,dei_top,route,-111.6,-10392.3,-7.1,,0,63,,first tree and route; reports on global-route estimates
-top_route_02,dei_top,route,-31.4,-229.9,5.2,,0,63,104505,extraction read as SPEF; SRAMs clocked early; trees balanced; broadcast held west
-top_route_03,dei_top,cts,-73.8,-1657.4,,,,,,receiver inputs held west; stopped
-top_route_04,dei_top,route,,,,46959,,,,test ports freed at placement; ready register held west; detailed route stopped
-top_route_05,dei_top,route,,,,46746,,,,as 04 without BUFx24 and BUFx16f; stopped
-top_route_06,dei_top,route,-15.5,-76.8,5.3,3804,0,63,,test ports freed at the clock tree and routing only
-top_route_07,dei_top,route,-48.5,-160.7,5.7,5887,0,63,,M8 and M9 straps 2 um at 6.48 um; drop 1.89% VDD and 2.17% VSS
-top_route_08,dei_top,route,-32.7,-507.2,1.0,5280,0,63,,tiles buffered to the gated registers' mean; handed to sign-off
-tile_route_02,dei_tile,route,20.4,0.0,4.8,,0,73.7,26503,SLVT clock tree; views on the extraction; sign-off setup +28.4 and hold +2.2 ps; SIGNOFF PASS
-signoff_top_02,dei_top,signoff,-33.4,-395.7,-17.7,,0,62.7,104001,whole sign-off of top_route_08: 26 passed; slack, electrical, record and crossings failed
+run,level,stage,wns_ps,tns_ps,hold_ps,place_overflow,route_overflow_edges,drc,area_um2,util_pct,cells,note
+top_place_01,dei_top,place,-939.0,-268078.7,,1.36,,,,64,,tile views; no timing repair at placement
+top_place_02,dei_top,place,-234.6,-21666.8,,,,,,64,,setup repair with 10 ps margin at placement
+top_place_03,dei_top,place,-19.6,-196.6,,7.25,,,,68,142182,output link; copies; bank-end F0 registers; west region
+top_place_04,dei_top,place,-148.9,-75196.7,,5.08,,,,64,178867,die 561.168 x 280.530; west region overfills routes
+top_place_05,dei_top,place,4.4,0.0,,1.30,,,,60,105866,west region dropped
+top_place_06,dei_top,place,-24.8,-24.8,,1.34,,,,62,,die 551.664 x 275.940; vin ready takes the tile end in one cycle
+top_place_07,dei_top,place,37.2,0.0,,1.31,,,,62,,receiver takes the tile end from its own register
+top_place_08,dei_top,place,-77.6,-240.9,,1.31,,,,62,,chain ports back on the north edge
+top_place_09,dei_top,place,-67.4,-233.2,,1.32,,,,62,,chain port nets held to M7
+top_place_10,dei_top,place,42.5,0.0,23.7,1.40,,,,62,104926,chain port nets on M7 without buffers
+tile_route_01,dei_tile,route,15.1,0.0,3.6,,,0,,75.0,27125,first full tile pass; sign-off timing at SS and FF; scan_out[0] lacked a port buffer in the first routed sign-off
+top_route_01,dei_top,route,-111.6,-10392.3,-7.1,,,0,,63,,first tree and route; reports on global-route estimates
+top_route_02,dei_top,route,-31.4,-229.9,5.2,,,0,,63,104505,extraction read as SPEF; SRAMs clocked early; trees balanced; broadcast held west
+top_route_03,dei_top,cts,-73.8,-1657.4,,,,,,,,receiver inputs held west; stopped
+top_route_04,dei_top,route,,,,,46959,,,,,test ports freed at placement; ready register held west; detailed route stopped
+top_route_05,dei_top,route,,,,,46746,,,,,as 04 without BUFx24 and BUFx16f; stopped
+top_route_06,dei_top,route,-15.5,-76.8,5.3,,3804,0,,63,,test ports freed at the clock tree and routing only
+top_route_07,dei_top,route,-48.5,-160.7,5.7,,5887,0,,63,,M8 and M9 straps 2 um at 6.48 um; drop 1.89% VDD and 2.17% VSS
+top_route_08,dei_top,route,-32.7,-507.2,1.0,,5280,0,,63,,tiles buffered to the gated registers' mean; handed to sign-off
+tile_route_02,dei_tile,route,20.4,0.0,4.8,,,0,,73.7,26503,SLVT clock tree; views on the extraction; sign-off setup +28.4 and hold +2.2 ps; SIGNOFF PASS
+signoff_top_02,dei_top,signoff,-33.4,-395.7,-17.7,,,0,,62.7,104001,whole sign-off of top_route_08: 26 passed; slack

@@ -119,8 +119,6 @@ ci-tile:
 ci-top: ci-tile
 	$(MAKE) top top-check
 	python3 flow/check_slack.py dei_top place $(BUILD)/top/reports/4_place/worst_slack.rpt
-	python3 flow/check_slack.py dei_top route $(BUILD)/top/reports/6_route/worst_slack.rpt --hold \
-	    --drc $(BUILD)/top/reports/6_route/drc.rpt
 	python3 flow/check_slack.py dei_top eco $(BUILD)/top/reports/7_eco/worst_slack.rpt --hold \
 	    --drc $(BUILD)/top/reports/7_eco/drc.rpt
 	signoff run signoff/dei_top.toml -j $(CI_JOBS) --early $(BUILD)/top/4_place.def --out $(CI_OUT)/top_early

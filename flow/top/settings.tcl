@@ -105,9 +105,13 @@ set clock_layer     M5        ;# the trees' trunks are priced as M5 wire
 set max_skew        30        ;# ps
 set sram_leaf_buffer BUFx8_ASAP7_75t_SL
 set sram_clock_advance 70     ;# ps at the slow corner, about 40 at the fast one
-set delay_buffer    BUFx2_ASAP7_75t_R
-set delay_buffers   {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} ;# tiles' balance, by delay
-set max_delay_buffers 16
+# Delay buffers share the trees' threshold voltage, so that a branch put in
+# step at the slow corner stays in step at the fast one. With regular-Vt
+# delay buffers the free tree came 84 ps ahead of the gated tree at FF while
+# level with it at SS, and the output ports took hold buffers for it.
+set delay_buffer    BUFx2_ASAP7_75t_SL
+set delay_buffers   {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} ;# tiles' balance, by delay
+set max_delay_buffers 32
 set tile_branch_buffer BUFx12f_ASAP7_75t_SL ;# tiles' own clock branches
 set tile_branch_span   60     ;# um at most between two of their buffers
 set cts_setup_margin 5        ;# ps

@@ -52,10 +52,21 @@ source /opt/signoff/sdc.tcl
 set clk_reference  [at_mean_arrival clk]
 set aclk_reference [at_mean_arrival aclk]
 
+# The layout flow may set SDC_INPUT_HOLD_MARGIN (ps) to time the inputs'
+# minimum delays that much earlier. Its sessions hold both corners and take
+# another reference register than a session of one corner does, up to 13 ps
+# apart at FF, so the margin keeps its hold repair on the safe side. Sign-off
+# reads the budgets themselves.
+if {[info exists ::env(SDC_INPUT_HOLD_MARGIN)]} {
+    set input_min_delay [expr {-$::env(SDC_INPUT_HOLD_MARGIN)}]
+} else {
+    set input_min_delay 0
+}
+
 # Video in, frame-store DMA across the die
 set vin_inputs [get_ports {vin_tdata[*] vin_tvalid vin_tlast vin_tuser[*]}]
 set_input_delay  {*}$clk_reference -max 405 $vin_inputs
-set_input_delay  {*}$clk_reference -min 0   $vin_inputs
+set_input_delay  {*}$clk_reference -min $input_min_delay $vin_inputs
 set_output_delay {*}$clk_reference -max 405 [get_ports vin_tready]
 set_output_delay {*}$clk_reference -min 0   [get_ports vin_tready]
 
@@ -64,7 +75,7 @@ set vout_outputs [get_ports {vout_tdata[*] vout_tvalid vout_tlast vout_tuser[*]}
 set_output_delay {*}$clk_reference -max 300 $vout_outputs
 set_output_delay {*}$clk_reference -min 0   $vout_outputs
 set_input_delay  {*}$clk_reference -max 300 [get_ports vout_tready]
-set_input_delay  {*}$clk_reference -min 0   [get_ports vout_tready]
+set_input_delay  {*}$clk_reference -min $input_min_delay [get_ports vout_tready]
 
 # AXI4-Lite and interrupt
 set axil_inputs [get_ports {axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb[*] axil_wvalid
@@ -72,7 +83,7 @@ set axil_inputs [get_ports {axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb
 set axil_outputs [get_ports {axil_awready axil_wready axil_bresp[*] axil_bvalid axil_arready
                              axil_rdata[*] axil_rresp[*] axil_rvalid}]
 set_input_delay  {*}$aclk_reference -max 740 $axil_inputs
-set_input_delay  {*}$aclk_reference -min 0   $axil_inputs
+set_input_delay  {*}$aclk_reference -min $input_min_delay $axil_inputs
 set_output_delay {*}$aclk_reference -max 740 $axil_outputs
 set_output_delay {*}$aclk_reference -min 0   $axil_outputs
 set_output_delay {*}$aclk_reference -max 670 [get_ports irq]
@@ -88,12 +99,12 @@ for {set chain 0} {$chain < 18} {incr chain} {
     lappend clk_test_outputs [get_ports "scan_out\[$chain\]"]
 }
 set_input_delay  {*}$clk_reference -max 370 $clk_test_inputs
-set_input_delay  {*}$clk_reference -min 0   $clk_test_inputs
+set_input_delay  {*}$clk_reference -min $input_min_delay $clk_test_inputs
 set_output_delay {*}$clk_reference -max 370 $clk_test_outputs
 set_output_delay {*}$clk_reference -min 0   $clk_test_outputs
 
 set_input_delay  {*}$aclk_reference -max 740 [get_ports {scan_in[18]}]
-set_input_delay  {*}$aclk_reference -min 0   [get_ports {scan_in[18]}]
+set_input_delay  {*}$aclk_reference -min $input_min_delay [get_ports {scan_in[18]}]
 set_output_delay {*}$aclk_reference -max 740 [get_ports {scan_out[18]}]
 set_output_delay {*}$aclk_reference -min 0   [get_ports {scan_out[18]}]
 

@@ -49,6 +49,17 @@ source /opt/signoff/sdc.tcl
 set clk_reference  [at_mean_arrival clk]
 set aclk_reference [at_mean_arrival aclk]
 
+# The layout flow may set SDC_INPUT_HOLD_MARGIN (ps) to time the inputs'
+# minimum delays that much earlier. Its sessions hold both corners and take
+# another reference register than a session of one corner does, up to 13 ps
+# apart at FF, so the margin keeps its hold repair on the safe side. Sign-off
+# reads the budgets themselves.
+if {[info exists ::env(SDC_INPUT_HOLD_MARGIN)]} {
+    set input_min_delay [expr {-$::env(SDC_INPUT_HOLD_MARGIN)}]
+} else {
+    set input_min_delay 0
+}
+
 # Chains 0 to 15 run through the tiles and 16 and 17 through the top on clk,
 # and chain 18 holds the aclk registers.
 set clk_inputs  [get_ports {vin_tdata[*] vin_tvalid vin_tlast vin_tuser[*] vout_tready
@@ -59,7 +70,7 @@ for {set chain 0} {$chain < 18} {incr chain} {
     lappend clk_outputs [get_ports "scan_out\[$chain\]"]
 }
 set_input_delay  {*}$clk_reference -max 3000 $clk_inputs
-set_input_delay  {*}$clk_reference -min 0    $clk_inputs
+set_input_delay  {*}$clk_reference -min $input_min_delay $clk_inputs
 set_output_delay {*}$clk_reference -max 3000 $clk_outputs
 set_output_delay {*}$clk_reference -min 0    $clk_outputs
 
@@ -68,7 +79,7 @@ set aclk_inputs [get_ports {axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb
 set aclk_outputs [get_ports {axil_awready axil_wready axil_bresp[*] axil_bvalid axil_arready
                              axil_rdata[*] axil_rresp[*] axil_rvalid irq scan_out[18]}]
 set_input_delay  {*}$aclk_reference -max 3000 $aclk_inputs
-set_input_delay  {*}$aclk_reference -min 0    $aclk_inputs
+set_input_delay  {*}$aclk_reference -min $input_min_delay $aclk_inputs
 set_output_delay {*}$aclk_reference -max 3000 $aclk_outputs
 set_output_delay {*}$aclk_reference -min 0    $aclk_outputs
 

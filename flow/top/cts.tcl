@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+set ::env(SDC_INPUT_HOLD_MARGIN) $input_hold_margin
 
 # ------------------------------------------------------------------------------
 # Design
@@ -425,7 +426,10 @@ read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_COMMON)/release_scan_enable.tcl
 set_propagated_clock [all_clocks]
 
+# The test ports were held constant at placement, so the nets of scan_en and
+# scan_mode get their buffers here, once they are free
 estimate_parasitics -placement
+repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement

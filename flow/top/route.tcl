@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+set ::env(SDC_INPUT_HOLD_MARGIN) $input_hold_margin
 
 # ------------------------------------------------------------------------------
 # Design

@@ -143,8 +143,9 @@ set layer_adjustments {
 }
 set route_setup_margin 0      ;# ps
 set route_hold_margin  5      ;# ps
-set eco_setup_margin   2      ;# ps, on the routed extraction
+set eco_setup_margin   8      ;# ps, on the routed extraction; sign-off reads up to 4 ps less
 set eco_hold_margin    3      ;# ps
+set input_hold_margin  15     ;# ps on the inputs' minimum delays, clock tree to ECO
 
 # ------------------------------------------------------------------------------
 # Power grid

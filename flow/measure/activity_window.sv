@@ -1,29 +1,26 @@
 // ============================================================================
 // activity_window.sv
-// Switching activity of the design over one window
+// End of a run at its activity window's close
 // ============================================================================
 
-// The simulator counts activity from $dumpfile to the end of the run, so the
-// run is ended at the window's end. Without +activity_file the bench runs as
-// it stands.
+// The simulator counts activity from the window's start to the end of the
+// run, so the run is ended at the window's end. Without +activity_to_ns the
+// bench runs as it stands.
 module activity_window;
 
   timeunit 1ns;
   timeprecision 1ps;
 
-  real   from_ns;
-  real   to_ns;
-  string file;
+  real from_ns;
+  real to_ns;
 
   initial begin
-    if ($value$plusargs("activity_file=%s", file)) begin
-      if (!$value$plusargs("activity_from_ns=%f", from_ns) || !$value$plusargs("activity_to_ns=%f", to_ns))
-        $fatal(1, "activity window: +activity_from_ns and +activity_to_ns are both needed");
+    if ($value$plusargs("activity_to_ns=%f", to_ns)) begin
+      if (!$value$plusargs("activity_from_ns=%f", from_ns))
+        $fatal(1, "activity window: +activity_from_ns is needed with +activity_to_ns");
       if (to_ns <= from_ns)
         $fatal(1, "activity window: %0.3f ns ends before %0.3f ns", to_ns, from_ns);
       #(from_ns * 1ns);
-      $dumpfile(file);
-      $dumpvars(0, dei_tb.dut);
       $display("ACTIVITY from %0.3f ns", $realtime);
       #((to_ns - from_ns) * 1ns);
       $display("ACTIVITY to %0.3f ns", $realtime);

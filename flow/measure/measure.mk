@@ -11,8 +11,8 @@ MEASURE_BUILD := $(BUILD)/measure
 
 # The flat design: the top's routed netlist and parasitics, and the tile's
 # netlist and parasitics read once for each tile instance
-MEASURE_TOP_NETLIST  ?= $(BUILD)/top/6_route.v
-MEASURE_TOP_SPEF     ?= $(BUILD)/top/6_route.spef
+MEASURE_TOP_NETLIST  ?= $(BUILD)/top/7_eco.v
+MEASURE_TOP_SPEF     ?= $(BUILD)/top/7_eco.spef
 MEASURE_TILE_NETLIST ?= $(BUILD)/tile/views/dei_tile.v
 MEASURE_TILE_SPEF    ?= $(BUILD)/tile/views/dei_tile.spef
 MEASURE_MACRO_LIBS   := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeram_256x128.lib
@@ -101,35 +101,51 @@ measure-timing:
 IDLE_POWER_LIMIT := 15
 
 MEASURE_POWER_OUT ?= $(MEASURE_BUILD)/power
-MEASURE_RTL       ?= rtl
 
 # Each run's window, as the FIGURE lines that the bench prints
 MEASURE_WINDOW_idle     := idle_from_ns idle_to_ns
 MEASURE_WINDOW_workload := load_from_ns load_to_ns
 
-MEASURE_BENCH_FILES = $(sort $(wildcard sim/macros/*.sv)) $(sort $(wildcard sim/cells/*.sv)) \
-                      $(shell $(ACTIVITY) files $(MEASURE_DESIGN) --rtl $(MEASURE_RTL)) flow/measure/activity_window.sv
+# The bench runs on copies of both routed netlists in which every standard cell
+# is its function from the typical Liberty, with the project's SRAM models.
+# The counted run then counts nets alone, not the ports of a model for each
+# cell, which took the sustained test from 14 to about 2 minutes.
+MEASURE_SIM_NETLISTS = $(MEASURE_POWER_OUT)/netlists
+MEASURE_SRAM_MODELS  = $(sort $(wildcard sim/macros/*.sv))
+MEASURE_BENCH_FILES  = $(MEASURE_SRAM_MODELS) $(addprefix $(MEASURE_SIM_NETLISTS)/,$(notdir $(MEASURE_TOP_NETLIST))) \
+                       $(addprefix $(MEASURE_SIM_NETLISTS)/,$(notdir $(MEASURE_TILE_NETLIST))) \
+                       $(shell $(ACTIVITY) files $(MEASURE_DESIGN)) flow/measure/activity_window.sv
+MEASURE_BENCH_SCOPE := dei_tb.dut
 
-# $(call measure_activity,RUN) checks the run, counts its window's activity
-# and writes it as commands on the flat netlist
-measure_activity = { $(ACTIVITY) run --design $(MEASURE_DESIGN) --bench $(MEASURE_POWER_OUT)/bench/bench --test $(1) \
+# $(call measure_activity,RUN) runs the bench, counts its window's activity
+# and writes it as SAIF of every cell pin of the flat netlist
+measure_activity = { $(ACTIVITY) run --design $(MEASURE_DESIGN) --test $(1) \
+                       --simulate "$(call activity_sim,dei_tb,$(MEASURE_POWER_OUT)/cache,$(MEASURE_BENCH_FILES))" \
+                       --count "$(ACTIVITY_COUNT)" --scope $(MEASURE_BENCH_SCOPE) \
                        --from-figure $(word 1,$(MEASURE_WINDOW_$(1))) --to-figure $(word 2,$(MEASURE_WINDOW_$(1))) \
                        --time-limit $(MEASURE_TIME_LIMIT) --out $(MEASURE_POWER_OUT)/$(1) \
                      && $(ACTIVITY) annotate $(MEASURE_POWER_OUT)/$(1).saif --window $(MEASURE_POWER_OUT)/$(1).window.json \
                        --top-netlist $(MEASURE_TOP_NETLIST) --tile-netlist $(MEASURE_TILE_NETLIST) \
-                       --tcl $(MEASURE_POWER_OUT)/$(1).activity.tcl --summary $(MEASURE_POWER_OUT)/$(1).activity.json; \
+                       --scope $(MEASURE_BENCH_SCOPE) --out $(MEASURE_POWER_OUT)/$(1).pins.saif.gz \
+                       --summary $(MEASURE_POWER_OUT)/$(1).activity.json; \
                    } > $(MEASURE_POWER_OUT)/$(1).activity.log 2>&1 && cat $(MEASURE_POWER_OUT)/$(1).activity.log \
                    || { echo "IDLE POWER FAIL: cannot measure, $$(tail -n 1 $(MEASURE_POWER_OUT)/$(1).activity.log)"; exit 1; }
 
+measure_power_session = $(call measure_session,$(MEASURE_POWER_OUT)/$(1),flow/measure/power.tcl,tt,func, \
+                          MEASURE_ACTIVITY=$(MEASURE_POWER_OUT)/$(1).pins.saif.gz \
+                          MEASURE_ACTIVITY_SCOPE=$(subst .,/,$(MEASURE_BENCH_SCOPE)))
+
 measure-power:
 	@rm -rf $(MEASURE_POWER_OUT) && mkdir -p $(MEASURE_POWER_OUT)
-	@timeout $(MEASURE_TIME_LIMIT) $(call activity_bench_build,dei_tb,$(MEASURE_POWER_OUT)/bench,$(MEASURE_BENCH_FILES)) \
-	    > $(MEASURE_POWER_OUT)/bench.log 2>&1 && test -x $(MEASURE_POWER_OUT)/bench/bench \
-	 || { echo "IDLE POWER FAIL: cannot measure, the bench did not build, see $(MEASURE_POWER_OUT)/bench.log"; exit 1; }
+	@$(ACTIVITY) inline --netlist $(MEASURE_TOP_NETLIST) $(MEASURE_TILE_NETLIST) --lib $(MEASURE_LIBS_tt) \
+	    --macro $(basename $(notdir $(MEASURE_SRAM_MODELS))) --out-dir $(MEASURE_SIM_NETLISTS) \
+	    > $(MEASURE_POWER_OUT)/inline.log 2>&1 \
+	 || { echo "IDLE POWER FAIL: cannot measure, $$(tail -n 1 $(MEASURE_POWER_OUT)/inline.log)"; exit 1; }
 	@$(call measure_activity,idle)
 	@$(call measure_activity,workload)
-	@$(call measure_session,$(MEASURE_POWER_OUT)/idle,flow/measure/power.tcl,tt,func,MEASURE_ACTIVITY=$(MEASURE_POWER_OUT)/idle.activity.tcl)
-	@$(call measure_session,$(MEASURE_POWER_OUT)/workload,flow/measure/power.tcl,tt,func,MEASURE_ACTIVITY=$(MEASURE_POWER_OUT)/workload.activity.tcl)
+	@rm -rf $(MEASURE_POWER_OUT)/cache
+	@$(call measure_power_session,idle)
+	@$(call measure_power_session,workload)
 	@$(MEASURE_REPORT) power $(MEASURE_POWER_OUT) --limit $(IDLE_POWER_LIMIT)
 
 # ------------------------------------------------------------------------------
@@ -172,21 +188,26 @@ measure-timing-faults:
 	 && echo "FLAT TIMING FAULTS PASS: the slow tile tree and the missing netlist both failed" \
 	 || { echo "FLAT TIMING FAULTS FAIL: a fault got through"; exit 1; }
 
-# A copy of the RTL whose root clock gate stays open: the idle run then clocks
-# the tiles and feeders, and must fail the limit
-POWER_FAULT_RTL := $(MEASURE_FAULTS)/gate_open/rtl
+# A copy of the top's netlist whose root clock gate has its enable tied high:
+# the idle run then clocks the tiles and feeders, and must fail the limit. The
+# bench sees the open gate too and fails after the idle window, which the
+# check reports, so the pattern asks for a ratio of 15% or more.
+POWER_FAULTS        := $(MEASURE_BUILD)/power_faults
+POWER_FAULT_NETLIST := $(POWER_FAULTS)/dei_top_gate_open.v
 
 measure-power-faults:
-	@rm -rf $(POWER_FAULT_RTL) && mkdir -p $(dir $(POWER_FAULT_RTL))
-	@cp -r rtl $(POWER_FAULT_RTL)
-	@sed -i 's/^\( *\.enable *\)(gate_enable),/\1(1'"'"'b1),/' $(POWER_FAULT_RTL)/top/dei_clock_reset.sv
-	@! cmp -s rtl/top/dei_clock_reset.sv $(POWER_FAULT_RTL)/top/dei_clock_reset.sv \
-	 || { echo "IDLE POWER FAULTS FAIL: the change no longer applies to dei_clock_reset.sv"; exit 1; }
-	@$(CHECK_FAIL) "root gate open" "^IDLE POWER FAIL: idle" $(MEASURE_FAULTS)/power_gate_open.log \
-	    $(MEASURE_MAKE) measure-power MEASURE_RTL=$(POWER_FAULT_RTL) \
-	    MEASURE_POWER_OUT=$(MEASURE_FAULTS)/power_gate_open \
-	 && $(CHECK_FAIL) "missing top netlist" "^IDLE POWER FAIL: cannot measure" $(MEASURE_FAULTS)/power_missing.log \
-	    $(MEASURE_MAKE) measure-power MEASURE_TOP_NETLIST=$(MEASURE_FAULTS)/missing.v \
-	    MEASURE_POWER_OUT=$(MEASURE_FAULTS)/power_missing \
+	@mkdir -p $(dir $(POWER_FAULT_NETLIST))
+	@sed '/\\u_clock_reset\.u_root_gate\.u_icg /,/;/ s/\.ENA([^)]*)/.ENA(1'"'"'b1)/' $(MEASURE_TOP_NETLIST) \
+	    > $(POWER_FAULT_NETLIST)
+	@! cmp -s $(MEASURE_TOP_NETLIST) $(POWER_FAULT_NETLIST) \
+	 || { echo "IDLE POWER FAULTS FAIL: the root gate's enable was not found in $(MEASURE_TOP_NETLIST)"; exit 1; }
+	@$(CHECK_FAIL) "root gate open" "^IDLE POWER FAIL: idle (1[5-9]|[2-9][0-9]|[0-9]{3,})\.[0-9]% of full load" \
+	    $(POWER_FAULTS)/gate_open.log \
+	    $(MEASURE_MAKE) measure-power MEASURE_TOP_NETLIST=$(POWER_FAULT_NETLIST) \
+	    MEASURE_POWER_OUT=$(POWER_FAULTS)/gate_open \
+	 && $(CHECK_FAIL) "missing top netlist" "^IDLE POWER FAIL: cannot measure.*missing input" \
+	    $(POWER_FAULTS)/missing.log \
+	    $(MEASURE_MAKE) measure-power MEASURE_TOP_NETLIST=$(POWER_FAULTS)/missing.v \
+	    MEASURE_POWER_OUT=$(POWER_FAULTS)/missing \
 	 && echo "IDLE POWER FAULTS PASS: the open root gate and the missing netlist both failed" \
 	 || { echo "IDLE POWER FAULTS FAIL: a fault got through"; exit 1; }

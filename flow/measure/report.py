@@ -237,11 +237,25 @@ def cell_power(folder, name):
                  for key in ("internal", "switching", "leakage", "total")}
         tiles = sum(float(cell["total"]) for cell in cells)
         clock = float(groups["Clock"]["total"])
+        logic = float(groups["Combinational"]["internal"]) + float(groups["Combinational"]["switching"])
+        macro = float(groups["Macro"]["total"])
     except (KeyError, TypeError, ValueError) as error:
         raise CannotRun(f"{name}: power report without {error}")
     if not cells or total["total"] <= 0:
         raise CannotRun(f"{name}: the power report holds no cells")
-    return dict(total, tiles=tiles, top=total["total"] - tiles, clock=clock, tile_cells=len(cells))
+    return dict(total, tiles=tiles, top=total["total"] - tiles, clock=clock, logic=logic, macro=macro,
+                tile_cells=len(cells))
+
+
+def annotation(run, name, least):
+    """Pins of the session by the source of their activity; too few from the run cannot be judged."""
+    counts = {row["source"]: int(row["pins"]) for row in run["annotation"]}
+    pins = sum(counts.values())
+    share = counts.get("saif", 0) / max(pins, 1)
+    if share < least:
+        raise CannotRun(f"{name}: the run's activity reached {counts.get('saif', 0)} of {pins} pins, "
+                        f"below {100 * least:g}%; are the netlists those that were simulated?")
+    return counts, pins, share
 
 
 def power(arguments):
@@ -255,59 +269,80 @@ def power(arguments):
             windows[name] = json.loads(Path(arguments.folder, f"{name}.window.json").read_text())
         except (OSError, json.JSONDecodeError) as error:
             raise CannotRun(f"{name}: no activity summary ({error})")
-        share = activity[name]["matched"] / max(activity[name]["registers"], 1)
-        if share < arguments.least_matched or activity[name]["gates_matched"] != activity[name]["gates"]:
-            raise CannotRun(f"{name}: the run's activity matched {activity[name]['matched']} of "
-                            f"{activity[name]['registers']} registers and {activity[name]['gates_matched']} of "
-                            f"{activity[name]['gates']} clock gates; is the netlist of this RTL?")
+    annotated = {name: annotation(runs[name], name, arguments.least_annotated) for name in runs}
 
-    ratio = 100.0 * cells["idle"]["total"] / cells["workload"]["total"]
-    passed = ratio <= arguments.limit
+    idle, load = cells["idle"], cells["workload"]
+    ratio = 100.0 * idle["total"] / load["total"]
+    failed = [name for name in runs if not windows[name]["bench_passed"]]
+    passed = ratio <= arguments.limit and not failed
     corner = runs["idle"]["corner"]
     verdict = (f"IDLE POWER {'PASS' if passed else 'FAIL'}: idle {ratio:.1f}% of full load (limit {arguments.limit:g}%), "
-               f"standard cells {1000 * cells['idle']['total']:.2f} of {1000 * cells['workload']['total']:.2f} mW at {corner}")
+               f"standard cells {1000 * idle['total']:.2f} of {1000 * load['total']:.2f} mW at {corner}")
+    if failed:
+        verdict += f"; the bench failed after the window in {', '.join(failed)}"
 
     body = provenance(runs["idle"]["inputs"], [f"constraints: {runs['idle']['sdc']}", f"corner: {corner}"])
     body += ["Runs", "====", "",
-             "Activity comes from the top-level testbench's runs on the RTL, each counted over the window "
-             "that its FIGURE lines give.", ""]
+             "Activity comes from the top-level testbench on the routed netlists of the top and of the tile, "
+             "with every standard cell as its Liberty function and no delays. Each run is simulated whole, "
+             "then again with every net counted over the window that its FIGURE lines give.", ""]
     rows = []
     for name in runs:
-        window, summary = windows[name], activity[name]
+        window = windows[name]
+        seconds = window["seconds"]
         rows.append([name, " ".join(window["plusargs"]), f"{window['from_ns']:.1f} to {window['to_ns']:.1f}",
-                     f"{window['cycles']:.0f}", f"{summary['matched']} of {summary['registers']}",
-                     f"{summary['gates_matched']} of {summary['gates']}", summary["ports"]])
-    body += table(["Run", "Plusargs", "Window (ns)", "Cycles", "Registers", "Clock gates", "Input bits"], rows)
+                     f"{window['cycles']:.0f}", "passed" if window["bench_passed"] else "FAILED",
+                     f"{seconds['whole']:.0f}", f"{seconds['window']:.0f}"])
+    body += table(["Run", "Plusargs", "Window (ns)", "Cycles", "Bench", "Whole run (s)", "Counted run (s)"], rows)
 
     body += ["Annotation", "==========", "",
-             "Register outputs and data inputs take the run's activity, matched by register name. Each "
-             "clock gate's output activity is set on every pin of its tree, free trees take the clock's "
-             "from the constraints, and the rest is propagated through the cells' functions.", ""]
+             "Every pin of a cell takes the counts of its net. The first columns count the netlists' cell pins "
+             "and the top's ports, the last ones the pins of the power session by the source of their "
+             "activity.", ""]
     rows = []
     for name in runs:
-        counts = {row["source"]: int(row["pins"]) for row in runs[name]["annotation"]}
-        pins = sum(counts.values())
-        set_here = pins - counts.get("unannotated", 0)
-        rows.append([name, pins, set_here, f"{100.0 * set_here / max(pins, 1):.1f}",
-                     runs[name]["gated_clock_pins"],
-                     ", ".join(f"{source} {count}" for source, count in counts.items())])
-    body += table(["Run", "Pins", "Set", "Set (%)", "On gated trees", "By source"], rows)
-    unmatched = activity["workload"]["unmatched"]
-    if unmatched:
-        body += [f"{activity['workload']['unmatched_count']} registers found no signal of the run, "
-                 f"among them {', '.join(unmatched[:8])}. Their activity is propagated.", ""]
+        summary = activity[name]
+        counts, pins, share = annotated[name]
+        rows.append([name, summary["pins"], summary["set"], summary["constant"], summary["no_signal"],
+                     summary["unknown"], pins, counts.get("saif", 0), f"{100 * share:.2f}"])
+    body += table(["Run", "Pins", "Counted", "Tied", "No signal", "Part unknown", "Session pins", "From the run",
+                   "Share (%)"], rows)
+    missing = activity["workload"]["missing"]
+    if missing:
+        body += [f"Pins without a signal of the run include {', '.join(missing[:6])}.", ""]
 
     body += ["Power", "=====", "",
              "Standard cells alone, SRAM macros left out, in mW. Tiles holds the cells of all eight tiles.", ""]
     rows = []
     for name in runs:
-        power = cells[name]
-        rows.append([name, f"{1000 * power['internal']:.3f}", f"{1000 * power['switching']:.3f}",
-                     f"{1000 * power['leakage']:.3f}", f"{1000 * power['clock']:.3f}", f"{1000 * power['top']:.3f}",
-                     f"{1000 * power['tiles']:.3f}", f"{1000 * power['total']:.3f}"])
+        part = cells[name]
+        rows.append([name, f"{1000 * part['internal']:.3f}", f"{1000 * part['switching']:.3f}",
+                     f"{1000 * part['leakage']:.3f}", f"{1000 * part['clock']:.3f}", f"{1000 * part['top']:.3f}",
+                     f"{1000 * part['tiles']:.3f}", f"{1000 * part['total']:.3f}"])
     body += table(["Run", "Internal", "Switching", "Leakage", "Clock tree", "Top cells", "Tiles", "Total"], rows)
-    body += [f"Idle against full load: top cells {100 * cells['idle']['top'] / cells['workload']['top']:.1f}%, "
-             f"tiles {100 * cells['idle']['tiles'] / cells['workload']['tiles']:.1f}%, all {ratio:.1f}%.", ""]
+    body += [f"Idle against full load: top cells {100 * idle['top'] / load['top']:.1f}%, "
+             f"tiles {100 * idle['tiles'] / load['tiles']:.1f}%, all {ratio:.1f}%. At full load a tile takes "
+             f"{1000 * load['tiles'] / 8:.2f} mW.", ""]
+
+    # Bounds of what the figures leave out
+    nets = runs["workload"]["nets"]
+    bare = int(runs["workload"]["unannotated_drivers"]) + int(runs["workload"]["partial_drivers"])
+    body += ["Estimates", "=========", "",
+             "The ratio is measured on standard cells alone. What the figures leave out, and its bound, is "
+             "listed below.", "",
+             f"* The SRAM macros are left out, as the specification's limit asks. Their Liberty views give "
+             f"{1000 * idle['macro']:.2f} mW at idle and {1000 * load['macro']:.2f} mW at full load, which is "
+             "not a measurement of the macros.",
+             f"* Glitches are not counted, because the runs have no cell delays. They add to the combinational "
+             f"cells' power, which is {1000 * idle['logic']:.3f} mW at idle and {1000 * load['logic']:.3f} mW at "
+             f"full load. If glitches at most doubled it at idle and added nothing at full load, the ratio would "
+             f"be at most {100 * (idle['total'] + idle['logic']) / load['total']:.1f}%.",
+             f"* {activity['workload']['unknown']} pins at full load and {activity['idle']['unknown']} at idle are "
+             "unknown for part of the window, mostly behind SRAM read data, which the models leave unknown while "
+             "a macro is not enabled. Changes into and out of the unknown value are not counted; the section "
+             "Idle power of flow/measure/README.rst compares a two-state run.",
+             f"* {bare} drivers, of {nets} nets, have no parasitics, and their wires are estimated by the timer.",
+             ""]
     finish(arguments.folder, "Idle against full-load standard-cell power", verdict, passed, body)
 
 
@@ -337,7 +372,7 @@ def main():
     power_parser = commands.add_parser("power")
     power_parser.add_argument("folder")
     power_parser.add_argument("--limit", type=float, required=True)
-    power_parser.add_argument("--least-matched", type=float, default=0.95)
+    power_parser.add_argument("--least-annotated", type=float, default=0.99)
     power_parser.set_defaults(action=power, check="IDLE POWER")
 
     arguments = parser.parse_args()

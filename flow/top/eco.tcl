@@ -47,6 +47,42 @@ foreach {layers adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 global_route -start_incremental
+
+# The lower row's chain inputs have a few ps to spare in the functional mode,
+# whose test-port budget is half the period, so each loses its pin buffer:
+# the row channel's repeater drives the tile's pin over the tile, and the
+# joined net is freed for hold repair
+set pin_buffers [lmap inst [$block getInsts] {
+  expr {[regexp {^chain_scan_in_[0-9]+_pin$} [$inst getName]] ? $inst : [continue]}
+}]
+set joined {}
+foreach inst $pin_buffers {
+  regexp {^chain_(scan_in_[0-9]+)_pin$} [$inst getName] -> chain
+  set span  [[$inst findITerm A] getNet]
+  set short [[$inst findITerm Y] getNet]
+  set row   [$span getFirstOutput]
+  if {$row eq "NULL" || [[$row getInst] getName] ne "chain_${chain}_row"} {
+    continue
+  }
+  $span setDoNotTouch 0
+  $short setDoNotTouch 0
+  foreach iterm [$short getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $span
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $short
+  if {[$span getWire] ne "NULL"} {
+    odb::dbWire_destroy [$span getWire]
+  }
+  lappend joined [$span getName]
+}
+if {[llength $joined] != $tile_chains / 2} {
+  error "expected [expr {$tile_chains / 2}] lower-row chain inputs, found [llength $joined]"
+}
+puts "ECO: [llength $joined] lower-row chain inputs driven from the row channel"
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -145,7 +145,7 @@ set route_setup_margin 0      ;# ps
 set route_hold_margin  5      ;# ps
 set eco_setup_margin   8      ;# ps, on the routed extraction; sign-off reads up to 4 ps less
 set eco_hold_margin    3      ;# ps
-set input_hold_margin  15     ;# ps on the inputs' minimum delays, clock tree to ECO
+set input_hold_margin  25     ;# ps on the inputs' minimum delays, clock tree to ECO
 
 # ------------------------------------------------------------------------------
 # Power grid

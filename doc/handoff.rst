@@ -77,22 +77,24 @@ Idle power
 
 The idle power is the standard cells' power in the testbench's idle run over
 that in its sustained run, both with the clock running at the root. It is
-measured on the flat design by ``make measure-power`` at the typical corner,
-with the activity of each run's window in the RTL simulation mapped onto the
-routed netlists of run top_route_08, and the remaining nets propagated.
+measured by ``make measure-power`` at the typical corner on the routed
+netlists of run top_route_13, the tile's eight times. Both windows come from
+runs of the testbench on those netlists, with every cell as its Liberty
+function and no delays, so every pin takes its own run's activity.
 
 The table gives the figures in mW.
 
 ============== ========= ============ =========
 Run            Top cells Eight tiles  Total
 ============== ========= ============ =========
-idle           9.72      0.88         10.60
-workload       53.21     143.31       196.52
-Idle / load    18.3%     0.6%         5.4%
+idle           9.59      0.90         10.49
+workload       52.65     90.03        142.68
+Idle / load    18.2%     1.0%         7.4%
 ============== ========= ============ =========
 
-The ratio is within the 15% of the specification. The full-load figure is an
-estimate that likely runs high, because propagated activity ignores the
-correlation of signals. It gives 17.9 mW a tile, where the sign-off's
-gate-level power of the tile alone gave 9.6 mW. With that figure for each
-tile the ratio would be 8.1%, still within the limit.
+The ratio is within the 15% of the specification. The SRAM macros are left
+out, as the limit counts standard cells alone. The runs take no glitch power,
+and combinational cells draw nothing at idle, so glitches at full load could
+only lower the ratio. Read data behind an SRAM that is not enabled stays
+unknown in the simulation, and its changes are not counted; a run with those
+data at 0 gave 7.4% against 7.3% on an earlier layout.

@@ -7,95 +7,318 @@ Casiquiare-DEI integration notes
 Block
 =====
 
-Casiquiare-DEI is one hard block, ``dei_top``, with eight copies of the array
-tile ``dei_tile`` hardened inside it. The SoC sees only ``dei_top``. Its ports,
-registers and stream formats are given in the Casiquiare-DEI interface
-specification.
+Casiquiare-DEI is one hard block, ``dei_top``, of 551.664 x 275.940 um in
+ASAP7. It holds eight copies of the hardened array tile ``dei_tile`` and 30
+SRAM macros, and the SoC sees only ``dei_top``. Its ports, registers and
+stream formats are given in the Casiquiare-DEI interface specification.
+
+Video input pins lie on the west edge and video output pins on the east edge.
+The clock, reset, AXI4-Lite, interrupt and test pins lie on the north edge.
+Signals route on M2 to M7 over the whole block, tiles included, and M8 and M9
+carry power only.
+
+Each figure below is given with the run that produced it. The current layout
+is run top_route_13, the routed top after its timing ECO.
 
 Clocks
 ======
 
-The block takes two clocks on its north edge. ``aclk`` must be the SoC's
-divide-by-two of ``clk``, with every rising edge of ``aclk`` on a rising edge of
-``clk`` at the block's pins, because the crossings between the two are
-synchronous and have no synchronizer.
+``clk`` (740 ps) drives everything but the AXI4-Lite slave, which runs on
+``aclk`` (1,480 ps). ``aclk`` must be the SoC's divide-by-two of ``clk``, with
+its rising edges in phase with every other rising edge of ``clk`` at the
+block's pins. The crossings between the two clocks are synchronous paths of
+one ``clk`` period and have no synchronizer.
 
-The table gives the clocks and the insertion that the block adds.
+The SoC balances its clock tree against the block's clock pins. The insertion
+from a pin to the registers, through the top's tree and a tile's tree, belongs
+to the block. The table gives it for run top_route_13, as measured by
+``make measure-insertion`` on the routed netlists and parasitics of the top
+and the tile. The figures are late arrivals of the rising edge with the
+constraints' derates.
+Registers and SRAM clock pins are both counted as sinks.
 
-======= ========= ================= =====================================
-Clock   Period    Insertion limit   Drives
-======= ========= ================= =====================================
-clk     740 ps    650 ps            everything but the AXI4-Lite slave
-aclk    1,480 ps  765 ps            AXI4-Lite slave, registers, irq
-======= ========= ================= =====================================
+================================ ========= ======== ========= ======== ========
+Clock                            SS latest SS mean  FF latest FF mean  SS limit
+================================ ========= ======== ========= ======== ========
+``clk``, 76,153 sinks            473.8 ps  426.0 ps 306.1 ps  264.2 ps 650 ps
+``aclk``, 492 sinks              430.0 ps  429.0 ps 268.7 ps  267.6 ps 765 ps
+Gated branch, from the root gate 390.5 ps           265.8 ps           400 ps
+Latest register in a tile        447.4 ps           281.8 ps
+================================ ========= ======== ========= ======== ========
 
-The insertion limits count the whole path from the pin to a register, through
-the top and a tile. The SoC's clock tree balances against the block's pins, not
-its registers. On the routed block (run top_route_08) the latest register is
-clocked 475 ps after ``clk`` at SS and 298 ps at FF, and 462 ps and 258 ps
-after ``aclk``, with the constraints' derates.
+The latest ``clk`` sink is a feeder register of band 6 at SS and a bank
+register of band 7 at FF, both in the top. The latest register inside a tile
+is in tile 2 at SS and in tile 5 at FF.
+
+The next table gives the skew at the crossing registers in the same run. The
+skew is the capture register's clock latency less the launch register's, over
+the register paths from one clock to the other.
+
+====== =========== ================ ================= ========== =========
+Corner Crossing    Launch registers Capture registers Least skew Most skew
+====== =========== ================ ================= ========== =========
+SS     clk to aclk 6                41                +0.8 ps    +17.7 ps
+SS     aclk to clk 140              515               -43.2 ps   +7.8 ps
+FF     clk to aclk 6                41                -5.5 ps    +4.9 ps
+FF     aclk to clk 140              515               -28.7 ps   +10.9 ps
+====== =========== ================ ================= ========== =========
+
+The constraints take the two clocks as aligned at the pins. If ``aclk``
+reaches its pin later than ``clk`` by a delay d, the skew of the ``clk`` to
+``aclk`` crossing grows by d and that of the ``aclk`` to ``clk`` crossing
+shrinks by d. That delay is not covered by the block's timing and must be held
+within the SoC's clock budget.
 
 Resets
 ======
 
-``rst_n`` and ``aresetn`` are asynchronous, active low, and synchronized inside
-the block in two stages on their own clocks. Both clocks must run while a
-reset is asserted, because the synchronizers and the logic behind them act
-only on clock edges. A reset takes effect at the ports from the third rising
-edge of its clock after the pin falls. Either reset can be applied alone; the
-interface specification gives what each does.
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Both
+are active low and asynchronous at the pin. Each pin passes a two-stage
+synchronizer on the clock of its domain, and the core's reset passes one more
+register stage. The synchronizers have no asynchronous reset, because the
+kit's scan flip-flops have none. Both clocks must therefore run while a reset
+is asserted, and a reset is seen only when the pin is low at a rising edge of
+its clock. A reset pulse should span at least two rising edges of its clock,
+so that one of them samples it cleanly. The ports answer a reset at the latest
+from the third rising edge of their clock after the pin falls.
+
+Either reset can be applied alone, and the two can be released in either
+order. The table gives what each does alone, as the specification (section
+Resets) and the interface specification define it.
+
+=============== ============================================= =======================================
+Part            ``rst_n`` alone                               ``aresetn`` alone
+=============== ============================================= =======================================
+Tile in flight  dropped, and ``vout`` is left without its     finished with the configuration that it
+                last beat                                     copied at its start
+Next tile       starts with ``vout_tuser[0]``                 waits until ``CTRL.ENABLE`` is set
+Video input     ``vin_tready`` low, window buffers emptied,   unchanged
+                beats dropped until one with ``vin_tuser[0]``
+Video output    ``vout_tvalid``, ``vout_tlast`` and           unchanged
+                ``vout_tuser`` low
+Register file   kept, ``STATUS.CORE_RESET`` reads 1           back to its reset values
+AXI4-Lite slave stays up                                      reset, open transfers end without a
+                                                              response
+Counted events  a window cut by the reset is not counted      events during the reset are not counted
+Weight memories keep their contents                           keep their contents
+=============== ============================================= =======================================
+
+The weight memories have no reset. After power-up the weights, scales and
+layer table must be written before ``CTRL.ENABLE`` is set. After ``aresetn``
+alone the layer table and ``MOTION_TH`` are back at their reset values and
+must be written again, while the weights remain. The interface specification
+(section Requests that meet) gives how a reset of one domain meets the
+requests of the other.
 
 Port timing
 ===========
 
-Port budgets are given from the mean clock arrival at the block's registers.
-The table lists the share of the period that the block leaves to the SoC.
+Each port budget is the part of the clock period that the block leaves to the
+SoC. In the flow's constraints it counts from the clock's arrival at a
+reference register, the register nearest the mean arrival of its clock. The
+stand-alone constraints of section 7 give the same budgets as plain numbers
+against the clock at the pins.
 
-============== ========= ================== ===================================
-Ports          Clock     Outside the block  Reason
-============== ========= ================== ===================================
-vin_*          clk       405 ps             frame-store DMA across the die
-vout_*         clk       300 ps             scaler abuts the east edge
-axil_*         aclk      740 ps             AXI4-Lite interconnect
-irq            aclk      670 ps             interrupt controller
-scan_*         clk, aclk 30% of 10 ns       tester in shift mode
-============== ========= ================== ===================================
+The table lists the budgets of the functional mode by interface. Every minimum
+input and output delay is zero.
 
-Every input is driven in the constraints by a BUFx4_ASAP7_75t_R, and every
-output drives 4 fF. ``scan_en`` and ``scan_mode`` are held low in functional
-mode.
+============ ================================================ ===== ======= ==============================
+Interface    Ports                                            Clock Outside Reason
+============ ================================================ ===== ======= ==============================
+Video input  ``vin_tdata``, ``vin_tvalid``, ``vin_tlast`` and clk   405 ps  frame-store DMA across the die
+             ``vin_tuser`` in, ``vin_tready`` out
+Video output ``vout_tdata``, ``vout_tvalid``, ``vout_tlast``  clk   300 ps  scaler abuts the east edge
+             and ``vout_tuser`` out, ``vout_tready`` in
+AXI4-Lite    ``axil_*``                                       aclk  740 ps  AXI4-Lite interconnect
+Interrupt    ``irq``                                          aclk  670 ps  interrupt controller
+Test         ``scan_en``, ``scan_mode``, ``scan_in[17:0]``    clk   370 ps  held static, half the period
+             and ``scan_out[17:0]``
+Test         ``scan_in[18]`` and ``scan_out[18]``             aclk  740 ps  held static, half the period
+============ ================================================ ===== ======= ==============================
 
-Pins and outline
-================
+``rst_n`` and ``aresetn`` carry no budget. Each is bounded from its pin to the
+first stage of its synchronizer by one period of its clock (740 ps and
+1,480 ps), without clock latency and without a hold check. In both modes
+each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output drives 4 fF.
+The clocks carry 25 ps of setup and 10 ps of hold uncertainty, and the delays
+are derated by 5% (10% in the SRAMs, whose views are typical only).
 
-Video input pins lie on the west edge, video output pins on the east edge,
-and the control, clock, reset, interrupt and test pins on the north edge.
-Signals route up to M7 over the whole block, tiles included. M8 and M9 carry
-power only.
+In functional mode the SoC must hold ``scan_en`` and ``scan_mode`` low and the
+chain inputs static, and the constraints hold the two test inputs low by case
+analysis. Each ``scan_out`` is driven by the last flip-flop of its chain. It
+toggles in functional mode and should be left unused there.
 
 Power
 =====
 
-The block has one supply pair, VDD and VSS, fed from the SoC's bumps on the
-M9 straps. The static drop is budgeted at 2.5% of the supply at the top and
-0.5% inside a tile, 3% in all.
+The block has one supply pair, VDD and VSS, with no power domains or power
+switches. The kit's corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C,
+and FF at 0.77 V and 0 C. Power and static drop are taken at TT.
 
-Test
+The static drop is budgeted at 3% of the supply from the feed points to the
+cells. The top takes 2.5% (17.5 mV), from the feed points on M9 to the tile
+pins and the top's cells, and a tile takes 0.5% (3.5 mV), from its M6 pins to
+its cells. The drop in the SoC up to its bumps is outside this budget.
+
+The table gives the power and drop figures with the run of each. The figures
+of run signoff_top_02 were taken on the layout of run top_route_08, and are
+the ones to replace with those of the sign-off of the current layout.
+
+=========================================== =============== ===============
+Figure                                      Value           Run
+=========================================== =============== ===============
+Full-load power at TT (``test=workload``)   362.4 mW        signoff_top_02
+Eight tiles within it, 9.615 mW each        76.9 mW         signoff_tile_02
+Current in each rail at full load, at 0.7 V 518 mA          signoff_top_02
+Static drop at the top, VDD and VSS         1.91% and 2.19% signoff_top_02
+Static drop in a tile, VDD and VSS          0.10% and 0.09% signoff_tile_02
+=========================================== =============== ===============
+
+The rail current is the full-load power divided by the TT supply. The SRAMs
+count in power and drop with the internal power of their Liberty views, to
+which the sign-off adds a fixed figure for each macro from its limits
+(``signoff/dei_top.limits.toml``). It is 4 mW for each 256 x 64 and
+128 x 64 macro and 7 mW for each 256 x 128 macro, 138 mW for the 30. With the clock
+running and no work, the standard cells draw 7.4% of their full-load power
+(10.49 of 142.68 mW at TT, from gate-level activity of the routed netlists
+of run top_route_13, ``make measure-power``).
+
+M8 and M9 carry straps of 2 um for each rail at a pitch of 6.48 um over the
+whole die, with the VDD and VSS straps 1 um apart. The M9 straps run north to
+south over the full height, and they are the block's power pins in its LEF.
+
+The drop is analysed with ideal supplies at feed points on the M9 straps under
+the SoC's bumps. Each rail has its bumps on a 50 um grid in x and y, and the
+VSS bumps are offset from the VDD bumps by 25 um in both. A bump's pad covers
+16 um, and each M9 strap of its net under the pad takes a feed point at the
+bump's height. The table gives the bump grid, with coordinates from the lower
+left corner of the block's outline.
+
+==== ============= ============= ===========
+Rail First bump    Bumps, x by y Feed points
+==== ============= ============= ===========
+VDD  12.5, 12.5 um 11 by 6 (66)  162
+VSS  37.5, 37.5 um 11 by 5 (55)  130
+==== ============= ============= ===========
+
+``make top-sources`` writes the feed points from the power-grid stage with
+``flow/top/power_sources.tcl``, and they are kept as the source table of the
+``[power]`` section of ``signoff/dei_top.toml``. The drop figures hold only
+for this bump map. An SoC with other bump positions must regenerate the table
+and repeat the IR analysis.
+
+Scan
 ====
 
-The block has full scan. ``scan_mode`` holds both synchronized resets inactive
-and opens every clock gate, and ``scan_en`` selects shift. The tester drives
-``clk`` and ``aclk`` in phase at 100 MHz in shift mode. Chains are kept per
-clock domain and listed in the interface specification. ASAP7's scan
-flip-flop has only an inverting output, so a chain may invert its data.
+The block has full scan with 19 chains, kept per clock domain. Chains 0 to 15
+run through the tiles, two a tile, and chains 16 to 18 through the top. Chain
+c runs from ``scan_in[c]`` to ``scan_out[c]``, and all test pins lie on the
+north edge.
+
+The table gives the chains as traced on the routed netlist of run top_route_13
+(``tb/scan/scan_chains.py trace``). ASAP7's scan flip-flop has only an
+inverting output, so a chain of odd length inverts its data.
+
+========== =========================== ===== ========== =======
+Chain c    Path                        Clock Flip-flops Inverts
+========== =========================== ===== ========== =======
+0, 2 to 14 chain 0 of tile c / 2       clk   3,660      no
+1, 3 to 15 chain 1 of tile (c - 1) / 2 clk   3,661      yes
+16         top                         clk   8,777      yes
+17         top                         clk   8,778      no
+18         top                         aclk  492        no
+========== =========================== ===== ========== =======
+
+In shift the tester drives ``scan_mode`` and ``scan_en`` high, and ``clk`` and
+``aclk`` in phase at 100 MHz. ``scan_mode`` holds both synchronized resets
+inactive and opens all clock gates, whatever the reset pins do. The longest
+chain takes 8,778 cycles (87.8 us) to load. In shift all ports but the clocks
+and resets have 30% of the 10 ns period (3,000 ps) outside the block, with the
+drivers and loads of section 4.
+
+``scan_en`` and ``scan_mode`` are static in both modes, low in functional mode
+and high in shift. Their changes are timed in neither mode, and the Liberty
+views carry no arcs for them.
 
 Views
 =====
 
-The hand-off holds, for ``dei_top`` and for ``dei_tile``, the GDS, the LEF
-abstract, Liberty views at the slow, typical and fast corners, the netlist,
-the parasitics (SPEF) and the constraints of each mode. The Makefile builds
-them (``make tile-views`` and ``make top-views``, under ``build/tile/views``
-and ``build/top/views``). Each Liberty view is written in a session with its
-own corner alone, from the functional constraints without their driving
-cells, and its timing arcs hold the block's own clock insertion.
+``make handoff`` writes the hand-off set of both levels to ``build/handoff/``
+from the routed layouts, the top's after its timing ECO. The table lists the
+files of one level (``LEVEL`` is ``dei_top`` or ``dei_tile``).
+
+========================= ===================================================
+File                      Content
+========================= ===================================================
+``LEVEL.gds``             layout, the top's with the tiles' layouts in it
+``LEVEL.lef``             abstract
+``LEVEL_CORNER.lib``      timing model at SS, TT or FF (section 5)
+``LEVEL.v``               routed netlist
+``LEVEL.spef``            parasitics of the routed layout
+``LEVEL.MODE.CORNER.sdc`` stand-alone constraints of the functional or shift
+                          mode at one corner, twelve in all
+``manifest.txt``          name, size and SHA-256 of each file, and the commit
+========================= ===================================================
+
+The SoC places ``dei_top`` alone. The tile's files serve checks inside the
+block. The SRAMs have abstracts only in the kit and are empty cells in the
+top's GDS.
+
+Each Liberty view is written in a session with its corner alone, from the
+functional constraints without their driving cells. Its arcs hold the block's
+clock insertion. The setup and hold arcs hold the constraints' 5% on-chip
+variation derates, while the clock-to-output arcs do not and take the derates
+from the SoC's constraints, as the hand-off check applies them. Each reset pin
+has a setup arc alone.
+
+Each stand-alone SDC holds the flow's constraints of its mode with each budget
+as a plain number against the clock at the pin, and with propagated clocks.
+Its header names the sources with their checksums and the reference registers
+with their arrivals at that corner. Input checks equal the flow's. Output
+checks lose the clock reconvergence credit that the flow's check takes between
+the launching register and the reference, so they are pessimistic by up to
+about 60 ps at SS on the top (55.4 ps at SS, 35.3 ps at TT and 28.2 ps at FF
+in the hand-off of the layout of run top_route_13, and 9.5 ps on the tile).
+Each file states its largest credit. A file enters the hand-off only after a
+second session has timed the routed level on it and matched the flow's port
+slacks, the inputs equal and the outputs within the credit.
+
+``make handoff-check`` compares the port timing of the top's SS view with the
+flat design, within 10 ps, and the LEF pins of both levels with their GDS. The
+Casiquiare-DEI hand-off views notes give the method and the results.
+
+Limitations
+===========
+
+The views and figures above have the limits below.
+
+* The top has not passed its whole sign-off. Run signoff_top_02, on the
+  layout of run top_route_08, failed its crossings, slack, electrical and
+  record checks, and the sign-off of the current layout had not finished
+  when these notes were written.
+* The SRAMs are the kit's abstract macros with typical timing alone. Paths
+  through them are timed with 10% derates and are estimates, and DRC and LVS
+  take them as black boxes.
+* Power and IR drop rest on the SRAMs' Liberty power and the fixed SRAM
+  figures of section 5, and the activity comes from a simulation without
+  cell delays, which leaves out glitch power. Both are therefore estimates. The drop is static alone, and
+  no electromigration limit is judged.
+* The kit has no antenna rules, and no antenna check was made.
+* DRC is judged on a sample of the die's windows as sign-off draws them, 314
+  of 1,568 in run signoff_top_02. Markers of 14 rules that the kit's stock
+  blocks also break are not judged.
+* The kit has no LVS deck. The GDS's metal and vias were traced to the
+  cells' pins, no device was extracted, and the tiles were traced to their
+  pins.
+* One set of RC rules serves the slow and the fast corner.
+* Only the shift mode is constrained. A capture cycle is timed by no mode,
+  and no test patterns or fault coverage are given. The shift simulation
+  passed on the routed netlists of run top_route_13 and of the tile.
+* Flat timing of run top_route_13 misses on port paths alone, by 33.7 ps of
+  setup at SS (``vin_tready``, ``vout_tdata`` and ``scan_out``), because the
+  flat design draws its reference register from all registers, the tiles'
+  included. The views and the sign-off take the reference of the top's
+  registers. Flat hold passes (+4.8 ps at FF).
+* The hand-off and its checks ran on the layout of run top_route_13 (port
+  timing within 1.75 ps of the flat design, LEF pins equal to the GDS at
+  both levels).

@@ -112,9 +112,6 @@ row oy holding columns 4b to 4b + 3. ``vout_tuser[0]`` marks the first beat,
 high and ``vout_tready`` low. While the core is in reset, ``vout_tvalid``,
 ``vout_tlast`` and ``vout_tuser`` are low.
 
-Every port answers a reset from the third rising edge of its clock after the
-reset pin falls, because the pin passes a two-stage synchronizer.
-
 AXI4-Lite control
 =================
 
@@ -152,37 +149,175 @@ Offset   Name           Type  Reset        Bits
 Layers L are numbered E1 = 0, DN = 1, H1 = 2, D1 = 3 and HEAD = 4.
 
 Every write into the WEIGHT0 or WEIGHT1 window, lanes 0 to 2 included, is a
-weight write for the rules of the table below. A 128-bit memory word is
-written as four 32-bit lanes, lane q at offset 4q
-and bits 32q + 31 to 32q. Lanes 0 to 2 are held in a staging register, and
-the write of lane 3 writes the whole word. Reads of the memory windows return
-zero with OKAY. A word write that arrives while the previous word still waits
-for the core is held, and its response follows once the core has taken the
-previous word. A core reset drops a word that the core has not yet taken,
-although its write has already answered OKAY.
+weight write for the rules of section 5. A 128-bit memory word is written as
+four 32-bit lanes, lane q at offset 4q and bits 32q + 31 to 32q. Lanes 0 to 2
+are held in a staging register, and the write of lane 3 writes the whole
+word. The core takes the word while no tile is in flight. Reads of the memory
+windows return zero with OKAY.
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both
 set. A tile ends in the ``aclk`` cycle in which ``TILE_COUNT`` takes it.
+``TILE_COUNT`` and ``DROP_COUNT`` wrap from 65,535 to 0. ``STATUS`` is a copy of
+the core's state, sampled on ``aclk``, and lags the core by one to two
+``aclk`` cycles. Reads have no side effects.
 
 Requests that meet
-------------------
+==================
 
-The table gives the outcome wherever two requests meet on one register or
-resource.
+Requests that can meet on one register, memory, buffer or port are resolved
+as the tables below give. Where the interface leaves the order of two
+requests free, the outcome of either order is given. Software that needs one
+order must wait for the response of the first request before it issues the
+second.
 
-============================================= =====================================================
-Case                                          Outcome
-============================================= =====================================================
-Write of LAYER_CFG, LAYER_SAT4 or a weight    SLVERR and no effect, unless ENABLE is clear, BUSY is
-word                                          clear and the core is out of reset
-Write of CTRL or MOTION_TH while busy         accepted; the tile in flight keeps its copy
-Read of TILE_COUNT or IRQ_STATUS in the cycle the read returns the value before the event
-a tile ends
-W1C of TILE_DONE in the cycle a tile ends     the bit stays set and TILE_COUNT counts the tile
-Setting ENABLE while a tile is in flight      no effect on that tile
-A weight write pending when ENABLE is set     the core starts no tile until the write is done
-Read and write in the same cycle              the read returns the value before the write
-============================================= =====================================================
+AXI4-Lite slave
+---------------
+
+The slave's read and write channels are independent of each other. The table
+gives how requests on them meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A write while another write is in progress
+     - ``axil_awready`` and ``axil_wready`` stay low until the response of the
+       first write has been taken, so writes take effect in the order in
+       which they are accepted.
+   * - A read while another read is in progress
+     - ``axil_arready`` stays low until the data of the first read has been
+       taken.
+   * - A read and a write of one register
+     - The order is free. The read returns the old value if its address is
+       accepted no later than the last of the write's address and data, and
+       the new value if it is accepted later.
+
+Configuration and weights
+-------------------------
+
+The configuration registers are written on ``aclk`` while the core runs on
+``clk``. The core copies the layer table, ``MOTION_TH``, the parity and the tile
+number when a tile starts. The table gives how writes meet the core's use of
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Write of LAYER_CFG, LAYER_SAT4 or a weight window
+     - SLVERR and no effect, unless ``CTRL.ENABLE`` is clear, ``STATUS.BUSY``
+       is clear and the core is out of reset. A weight write while a tile
+       runs is therefore refused.
+   * - Write of CTRL or MOTION_TH while a tile is in flight
+     - Accepted. The tile in flight keeps the copy that it took at its start.
+   * - Write of MOTION_TH as a tile starts
+     - The order is free. The tile uses the old or the new value throughout.
+   * - Clearing ENABLE as a tile starts
+     - The order is free. A tile that has started runs to its end, and a
+       ``STATUS`` read accepted after the response of the write shows it in
+       BUSY.
+   * - Setting ENABLE while a tile is in flight
+     - No effect on that tile.
+   * - Setting ENABLE while a weight word waits for the core
+     - The core starts no tile until the word is written.
+   * - A weight window write while the previous word waits for the core
+     - The write is held, and its response follows once the core has taken
+       the previous word. Writes of other registers are not held.
+
+Video and engine
+----------------
+
+The block holds two window buffers, which are filled, processed and freed in
+the order in which the windows arrive. A buffer is freed when the last output
+beat of its tile has been accepted. The table gives how windows meet the
+engine and the output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A window arrives while a tile is in flight
+     - It fills the free buffer. Its tile starts once the network of the
+       previous tile has finished, while that tile's output may still be
+       leaving, and its E1 layer once the previous tile's last output beat
+       has been accepted.
+   * - A window arrives while both buffers are taken
+     - ``vin_tready`` is low from the end of the previous window until a
+       buffer is freed. A window that has started is not held back by the
+       buffers.
+   * - A window arrives while ENABLE is clear
+     - It fills a free buffer, and no tile starts. With both buffers full,
+       ``vin_tready`` stays low until ENABLE is set and a tile has freed a
+       buffer.
+   * - ``vout_tready`` is held low
+     - The tile in flight keeps its window buffer and set S. The next tile
+       computes its feature map and then waits before E1, and the receiver
+       holds ``vin_tready`` low once both buffers are taken.
+
+Interrupt and counters
+----------------------
+
+Events reach the ``aclk`` domain as counts, and each event sets its bit of
+``IRQ_STATUS`` and steps its counter at the same ``aclk`` edge. The table gives
+how events meet reads and writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - W1C of an IRQ_STATUS bit in the cycle its event arrives
+     - The new event wins. The bit stays set, and the counter counts the
+       event.
+   * - Write of IRQ_ENABLE in the cycle an event arrives
+     - ``irq`` takes the new status and the new enable at the same edge.
+   * - Read of IRQ_STATUS, TILE_COUNT or DROP_COUNT as events arrive
+     - The read returns the value before the events of the ``aclk`` edge that
+       captures it.
+   * - Two windows dropped in neighbouring ``clk`` cycles
+     - Both are counted, also when they fall in one ``aclk`` cycle.
+
+Resets
+------
+
+Every port answers a reset at the latest from the third rising edge of its
+clock after its reset pin falls, because the pin passes a two-stage
+synchronizer. What each reset does alone is given in the specification
+(section Resets). The table gives how a reset of one domain meets the
+requests of the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - AXI4-Lite requests during a core reset
+     - Served. ``STATUS`` reads CORE_RESET set and BUSY clear, and writes of the
+       layer table and the weight windows answer SLVERR.
+   * - Core reset while a weight word waits for the core
+     - The word is dropped, although its write has answered OKAY. A weight
+       write held behind it is then judged as any other, so it answers
+       SLVERR while the core is in reset.
+   * - Core reset while a window or a tile is in flight
+     - The window is not counted in ``DROP_COUNT``, and the tile is not
+       counted in ``TILE_COUNT``.
+   * - ``aresetn`` while a tile is in flight
+     - The tile runs to its end and leaves on ``vout``. It sets TILE_DONE and
+       is counted only if it ends after the ``aclk`` domain has left reset.
+   * - ``aresetn`` while a weight word waits for the core
+     - The core still writes the word.
+   * - ``aresetn`` during an AXI4-Lite transfer
+     - The transfer ends without a response.
+   * - Release of the two resets
+     - The order is free, and neither release raises an event.
 
 Ports of dei_tile
 =================

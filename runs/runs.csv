@@ -20,3 +20,10 @@ top_route_07,dei_top,route,-48.5,-160.7,5.7,,5887,0,,63,,M8 and M9 straps 2 um a
 top_route_08,dei_top,route,-32.7,-507.2,1.0,,5280,0,,63,,tiles buffered to the gated registers' mean; handed to sign-off
 tile_route_02,dei_tile,route,20.4,0.0,4.8,,,0,,73.7,26503,SLVT clock tree; views on the extraction; sign-off setup +28.4 and hold +2.2 ps; SIGNOFF PASS
 signoff_top_02,dei_top,signoff,-33.4,-395.7,-17.7,,,0,,62.7,104001,whole sign-off of top_route_08: 26 passed; slack
+top_place_11,dei_top,place,-143.2,,,,,,,,,"band write registers held west by a region, then fixed west of the array; neither kept"
+top_route_09,dei_top,route,-8.5,-11.4,5.3,,2815,0,,63,,buffered chain ports; ready copy; cut resistances; ECO stage; sign-off slack +3.8 and hold +5.3 ps
+top_route_10,dei_top,route,0.7,0.0,5.3,,351,0,,63,,tiles on their own clock branches; less routing reserve along x; after the ECO
+top_route_11,dei_top,route,3.6,0.0,4.9,,403,0,,63,,SLVT delay buffers; after the ECO; sign-off failed slew and hold
+top_route_12,dei_top,route,7.8,0.0,5.3,,321,0,94774,63,,test-mode nets buffered; input hold margin; lower-row chain inputs from the row channel; after the ECO
+signoff_top_03,dei_top,signoff,,,-1.5,,,,,,,"whole sign-off of top_route_12, stopped after ir; slack failed (hold at FF, 4 vin_tdata inputs); 23 checks passed"
+top_route_13,dei_top,route,6.9,0.0,5.2,,306,0,94682,63,,"input hold margin 25 ps; after the ECO; sign-off slack +16.8 and hold +5.1 ps, electrical pass"

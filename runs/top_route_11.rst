@@ -55,5 +55,6 @@ register is drawn from all 76,000 registers, the tiles' among them, and
 comes about 45 ps earlier at SS than the reference of the top's own
 registers that sign-off and the flow use, which gives ``vout_tdata[15]``
 +6.9 ps. Paths across the tiles' edges other than the chain ports meet
-setup and hold (+20.8 ps hold at FF). This layout went to the whole sign-off
-as run signoff_top_03.
+setup and hold (+20.8 ps hold at FF). A whole sign-off of this layout was
+stopped once its slack and electrical checks had failed; run top_route_12
+records those misses and their fixes.

@@ -160,17 +160,16 @@ cells. The top takes 2.5% (17.5 mV), from the feed points on M9 to the tile
 pins and the top's cells, and a tile takes 0.5% (3.5 mV), from its M6 pins to
 its cells. The drop in the SoC up to its bumps is outside this budget.
 
-The table gives the power and drop figures with the run of each. The figures
-of run signoff_top_02 were taken on the layout of run top_route_08, and are
-the ones to replace with those of the sign-off of the current layout.
+The table gives the power and drop figures with the run of each. Run
+signoff_top_04 is the whole sign-off of the layout of run top_route_13.
 
 =========================================== =============== ===============
 Figure                                      Value           Run
 =========================================== =============== ===============
-Full-load power at TT (``test=workload``)   362.4 mW        signoff_top_02
+Full-load power at TT (``test=workload``)   363.0 mW        signoff_top_04
 Eight tiles within it, 9.615 mW each        76.9 mW         signoff_tile_02
-Current in each rail at full load, at 0.7 V 518 mA          signoff_top_02
-Static drop at the top, VDD and VSS         1.91% and 2.19% signoff_top_02
+Current in each rail at full load, at 0.7 V 519 mA          signoff_top_04
+Static drop at the top, VDD and VSS         1.91% and 2.18% signoff_top_04
 Static drop in a tile, VDD and VSS          0.10% and 0.09% signoff_tile_02
 =========================================== =============== ===============
 
@@ -292,10 +291,10 @@ Limitations
 
 The views and figures above have the limits below.
 
-* The top has not passed its whole sign-off. Run signoff_top_02, on the
-  layout of run top_route_08, failed its crossings, slack, electrical and
-  record checks, and the sign-off of the current layout had not finished
-  when these notes were written.
+* The top has not passed one whole sign-off. Run signoff_top_04, on the
+  layout of run top_route_13, passed 28 checks and failed levels alone, on
+  a stale run of the tile; with the tile's new run (signoff_tile_03, which
+  passed) in place, levels passes alone.
 * The SRAMs are the kit's abstract macros with typical timing alone. Paths
   through them are timed with 10% derates and are estimates, and DRC and LVS
   take them as black boxes.
@@ -305,7 +304,7 @@ The views and figures above have the limits below.
   no electromigration limit is judged.
 * The kit has no antenna rules, and no antenna check was made.
 * DRC is judged on a sample of the die's windows as sign-off draws them, 314
-  of 1,568 in run signoff_top_02. Markers of 14 rules that the kit's stock
+  of 1,568 in run signoff_top_04. Markers of 14 rules that the kit's stock
   blocks also break are not judged.
 * The kit has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, no device was extracted, and the tiles were traced to their

@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Run signoff_top_03: whole sign-off of top_route_12, stopped
-==========================================================
+===========================================================
 
 The whole sign-off ran on the layout of run top_route_12 with eight jobs,
 alongside the CI rehearsal. It was stopped after 36 minutes, once its IR

@@ -1,6 +1,6 @@
-=====================================================
+================================================
 Run top_place_11: band write registers held west
-=====================================================
+================================================
 
 Cause
 =====

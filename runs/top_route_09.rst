@@ -1,6 +1,6 @@
-=============================================================
+=========================================================
 Run top_route_09: buffered chain ports and the ready copy
-=============================================================
+=========================================================
 
 Cause
 =====

@@ -1,6 +1,6 @@
-=================================================
+===============================================
 Run top_route_10: the tiles' own clock branches
-=================================================
+===============================================
 
 Cause
 =====

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run top_route_11: delay buffers in step with the trees
-=====================================================
+======================================================
 
 Cause
 =====

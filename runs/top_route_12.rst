@@ -1,6 +1,6 @@
-====================================================
+===================================================
 Run top_route_12: the layout for the whole sign-off
-====================================================
+===================================================
 
 Cause
 =====

@@ -1,6 +1,6 @@
-==============================================
+============================================
 Run top_route_13: 25 ps of input hold margin
-==============================================
+============================================
 
 Cause
 =====

@@ -8,32 +8,32 @@ tile at a time. It is built in ASAP7 for 1.35 GHz at the slow corner, as a
 top level (`dei_top`, with 30 SRAMs) holding eight copies of a hardened array
 tile (`dei_tile`).
 
-![Placed top level](doc/images/dei_top_placed.png)
+![Placed top level, run top_route_13](doc/images/dei_top_placed.png)
 
 ## Targets and results
 
-The table gives each target of the specification against the figure
-measured on the RTL and flow of commit c55224f. Tile figures come from
-the whole sign-off of the routed tile (run signoff_tile_02), top figures from
-the whole sign-off of the routed top (run signoff_top_02) and the project's own
-measurements on the flat design, and the throughput from the testbench's
-workload run.
+The table gives each target of the specification against the figure measured
+on the RTL and flow of commit 4412460. Tile figures come from the whole
+sign-off of the routed tile (run signoff_tile_03), top figures from the whole
+sign-off of the routed top after its ECO stage (run signoff_top_04, layout of
+run top_route_13), and the flat figures from the project's own measurements
+on that layout (`make measure`).
 
 | Target | Limit | dei_tile | dei_top |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 740 ps, 25 ps setup and 10 ps hold uncertainty, 5% OCV | setup +28.4 ps, hold +2.2 ps (sign-off, SS, TT and FF) | setup -33.4 ps (42 endpoints, feature unit), hold -17.7 ps (76 endpoints, the tiles' chain inputs) |
+| Core clock, SS 0.63 V 100 C | 740 ps, 25 ps setup and 10 ps hold uncertainty, 5% OCV | setup +28.4 ps, hold +2.2 ps (sign-off, SS, TT and FF, both modes) | setup +16.8 ps, hold +5.1 ps (sign-off, SS, TT and FF, both modes) |
 | AXI4-Lite clock | 1,480 ps, divided from clk | none in the tile | within the figures above |
-| Scan shift | 100 MHz | setup +6.77 ns, hold +2.2 ps | setup +0.67 ns, hold -17.7 ps on the tiles' chain inputs |
+| Scan shift | 100 MHz | within the figures above | setup +670.2 ps at SS, hold +5.1 ps at FF |
 | Throughput | at most 7,500 cycles a tile | 4,956 cycles a tile (bench, test=workload) | |
 | Latency, first read to write | at most 32 cycles | 31 (H1), asserted in the RTL | |
-| Outline | tile 1.5:1 at 70%, top 2:1 at 62% | die 102.87 x 68.58 um, core 100.71 x 66.42 um, 73.7% routed | die 551.664 x 275.940 um, core 549.504 x 273.780 um, 63% routed |
+| Outline | tile 1.5:1 at 70%, top 2:1 at 62% | die 102.87 x 68.58 um (7,054.8 um2, goal 7,060), 73.7% routed | die 551.664 x 275.940 um (152,226 um2, goal 152,300), 62.9% routed |
 | Channels between tiles | at most 12 um | | 8.64 um |
 | Layers | tile to M6; top to M7, M8 and M9 power | signals M2 to M6 | signals M2 to M7, M8 and M9 power |
-| Static IR drop | tile 0.5%, top 2.5% | 0.10% | 1.91% VDD, 2.19% VSS (an estimate: SRAMs at the specification's power) |
-| SLVT share | at most 28% of all cells | 20.0% of the tile's | 17.9% of all 316,025 cells, top and eight tiles |
-| Idle power | at most 15% of full load | | 5.4% (flat, an estimate, `make measure-power`) |
-| Clock insertion | clk 650 ps, aclk 765 ps, gated branch 400 ps | tile alone 146 ps (mean, SS) | clk 475.2 ps, aclk 461.5 ps, gated branch 412.3 ps (flat, SS, `make measure-insertion`) |
-| Flat timing | no negative slack | | setup -32.7 ps, hold -15.9 ps across the tiles' edges (`make measure-timing`) |
+| Static IR drop | tile 0.5%, top 2.5% | 0.10% | 1.91% VDD, 2.18% VSS (an estimate: SRAMs at the specification's power) |
+| SLVT share | at most 28% of all cells | 20.0% of the tile's | 18.4% of all 318,670 cells, top and eight tiles |
+| Idle power | at most 15% of full load | | 7.4% (10.49 of 142.68 mW, gate-level activity of the routed netlists, `make measure-power`) |
+| Clock insertion | clk 650 ps, aclk 765 ps, gated branch 400 ps | | clk 473.8 ps, aclk 430.0 ps, gated branch 390.5 ps (flat, SS, `make measure-insertion`) |
+| Flat timing | no negative slack | | setup -33.7 ps on port paths alone (`vin_tready`, `vout_tdata`, `scan_out`), hold +4.8 ps; register paths into the tiles +55.7 ps setup, every path across their edges +16.4 ps hold (`make measure-timing`) |
 | DRC and LVS | no error beyond a stock block's | clean | DRC clean on the 314 of 1,568 windows that sign-off draws; LVS clean, SRAMs as black boxes |
 | Equivalence | netlist equal to RTL | synthesized and routed proved | synthesized and routed proved |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 20 of 20 |
@@ -41,21 +41,29 @@ workload run.
 
 ## Status
 
-The tile is signed off: its whole sign-off passes every check (run
-signoff_tile_02). The top is routed to GDS, with its views for the SoC, and
-its whole sign-off (run signoff_top_02) passes 26 checks and fails four:
-slack, electrical, record and crossings. The crossings failure came from a
-reset entry for the shift mode, which sign-off does not search. With the
-entry removed the check passes alone, as the run's record says. The misses
-are listed with their figures in `signoff/pending`, and the records in
-`runs/` give their causes. The main ones are the feature unit's F0 registers
-(33 ps of setup), the tiles' chain input ports, whose nets are held
-unbuffered on M7 across the array and so fail the port-buffer rule and hold,
-and the gated clock branch, 12 ps over its limit, with the flat hold at the
-tiles' edges. The design is not signed off.
+The tile is signed off: its whole sign-off ends SIGNOFF PASS with every check
+and its die-area goal (run signoff_tile_03). The top's whole sign-off on the
+layout of run top_route_13 (run signoff_top_04) passes 28 checks, its
+die-area goal included, and fails one, levels. That check read the tile's
+earlier run, which predated the receiver's ready copy in the top's RTL that
+the tile's bench also reads, while the tile's new run had been written to
+another folder. With the new run in its place, levels passes alone, so the
+top is not yet signed off by one whole run; the next whole run of the top
+needs nothing else changed. `runs/signoff.csv` holds the figures that both
+runs wrote with `--record`.
 
-The RTL is frozen as of commit d158873. A later change to it needs a reason
-from a report, a review or a failing test.
+The project's own checks pass on the same layouts: clock insertion, idle
+power, SLVT share, the floorplan checks of both levels, the four-state check
+and both scan shift simulations. Two items stay open in `signoff/pending`
+with their causes and attempts: flat timing misses by 33.7 ps on port paths
+alone, because the flat design draws the port budgets' reference register
+from all registers, the tiles' among them, and global routing leaves 306
+gcell edges one track over their reserve, which detailed routing routes
+clean. Release 1.0 has not been made.
+
+The RTL is frozen as of commit d158873. One change came after it, with its
+reason from a routed run: the receiver's `win_ready` has a registered copy
+beside the root clock gate, as `busy` has (`flow/top/duplicates.rst`).
 
 ## Use
 

@@ -59,6 +59,19 @@ stage  = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after placement"
 
 # ------------------------------------------------------------------------------
+# Tile bench
+# ------------------------------------------------------------------------------
+
+# The top's bench reaches the tile only through the engine, which moves the
+# weight port only to load a slot and reads res_data only while res_valid is
+# high. This bench drives every port on its own, with random values between
+# loads and accumulations, and checks res_data in every cycle.
+[[extra_bench]]
+top      = "dei_tile_tb"
+files    = ["tb/tile/dei_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
+
+# ------------------------------------------------------------------------------
 # Memories of the top's bench
 # ------------------------------------------------------------------------------
 

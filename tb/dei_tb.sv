@@ -441,8 +441,22 @@ module dei_tb;
     end
   endtask
 
+  // A window write waits while the core has not taken the previous word, so
+  // the answer to a lane 0 write that follows a whole word shows when the
+  // core took it. Both words are written with the case's data.
+  task automatic word_wait(int word, int next, output int delay);
+    for (int lane = 0; lane < 4; lane++) wr(axil_addr(word + lane), axil_data(word + lane));
+    wr(axil_addr(next), axil_data(next));
+    delay = u_axil.answer_delay;
+    for (int lane = 1; lane < 4; lane++) wr(axil_addr(next + lane), axil_data(next + lane));
+  endtask
+
   task automatic test_idle();
     realtime from_ns;
+    int      word;
+    int      next;
+    int      closed_delay;
+    int      open_delay;
     step("configuration");
     configure();
     wr(REG_CTRL, 32'd1);
@@ -457,6 +471,33 @@ module dei_tb;
     if (u_vout.beats_seen != 0) fail("a beat came out without video");
     final_checks(0, 0);
     check(REG_IRQ_STATUS, '0, "after idle");
+
+    // The request of a word opens the root gate a cycle before the core can
+    // take it, which costs its answer one aclk cycle, unless a full window
+    // already holds the gate open
+    step("weight word with the root gate closed");
+    word = weight_word_line(0);
+    next = weight_word_line(1);
+    if (word < 0 || next < 0) fail($sformatf("case %s holds fewer than two whole weight words", case_name));
+    wr(REG_CTRL, 32'd0);
+    tick(40);
+    word_wait(word, next, closed_delay);
+
+    step("weight word with a full window holding the gate open");
+    send_good(0);
+    tick(100);
+    check(REG_STATUS, '0, "window waiting with ENABLE clear", STATUS_BUSY);
+    word_wait(word, next, open_delay);
+    $display("window write after a weight word answered in %0d cycles with the gate closed, %0d with it open",
+             closed_delay, open_delay);
+    if (closed_delay != open_delay + 2)
+      fail($sformatf("window write after a weight word answered in %0d cycles with the root gate closed and %0d with it open, expected one aclk cycle more",
+                     closed_delay, open_delay));
+
+    step("tile after the weight words");
+    wr(REG_CTRL, 32'd1);
+    wait_tiles(1);
+    final_checks(1, 0);
   endtask
 
   task automatic test_stalls();

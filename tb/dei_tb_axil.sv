@@ -43,6 +43,9 @@ module dei_tb_axil
   int           write_delay = 0;
   int           read_delay  = 0;
 
+  // Cycles from the last write's address and data to its response
+  int           answer_delay = 0;
+
   // Weight lanes and words answered with OKAY
   int           weight_lanes = 0;
   int           weight_words = 0;
@@ -253,6 +256,7 @@ module dei_tb_axil
     end
     bready <= 1'b1;
     do sample(); while (!bvalid);
+    answer_delay = int'(cycle - write_edge);
     resp = bresp;
     @(negedge clk);
     bready <= 1'b0;

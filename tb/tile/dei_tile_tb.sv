@@ -4,6 +4,10 @@
 // ============================================================================
 
 module dei_tile_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import dei_pkg::*;
 
   localparam int CYCLES     = 4000;
@@ -35,7 +39,7 @@ module dei_tile_tb;
   logic [RESULT_W-1:0]         res_data;
   logic [TILE_CHAINS-1:0]      scan_out;
 
-  dei_tile u_dut (
+  dei_tile dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .wt_load   (wt_load),
@@ -57,7 +61,20 @@ module dei_tile_tb;
     .scan_out  (scan_out)
   );
 
-  always #5 clk = ~clk;
+  real period_ns = 0.74;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.74;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The program is a fixed count of cycles, so only a stopped clock can
+  // hold the bench
+  initial begin
+    #(period_ns * real'(CYCLES + 100));
+    $display("BENCH FAIL: watchdog, no verdict after %0d cycles", CYCLES + 100);
+    $fatal(1);
+  end
 
   // ==========================================================================
   // Stimulus and expected results, one entry a cycle
@@ -77,6 +94,10 @@ module dei_tile_tb;
   logic [COLUMNS-1:0]          sat4_table      [CYCLES];
   logic                        valid_table     [CYCLES];
   logic [RESULT_W-1:0]         result_table    [CYCLES];
+  logic                        capture_table   [CYCLES];
+  logic [ACC_W-1:0]            sum_table       [CYCLES][COLUMNS];
+  logic                        known_table     [CYCLES];
+  logic [RESULT_W-1:0]         output_table    [CYCLES];
 
   logic [WEIGHT_W-1:0]         slot_model      [SLOTS];
 
@@ -100,6 +121,7 @@ module dei_tile_tb;
   int exact_count;
   int dropped_count;
   int checked_count;
+  int held_count;
   int error_count;
 
   // ==========================================================================
@@ -262,6 +284,10 @@ module dei_tile_tb;
       end
     end
 
+    capture_table[last + QUANT_LAG] = 1'b1;
+    for (int j = 0; j < COLUMNS; j++) begin
+      sum_table[last + QUANT_LAG][j] = ACC_W'(sums[j]);
+    end
     scale_table[last + QUANT_LAG] = scales;
     shift_table[last + QUANT_LAG] = SHIFT_W'(shift);
     relu_table[last + QUANT_LAG]  = relu;
@@ -511,6 +537,9 @@ module dei_tile_tb;
 
   function automatic void build();
     logic [WEIGHT_W-1:0] filler;
+    logic [ACC_W-1:0]    held [COLUMNS];
+    bit                  known;
+    bit                  kept;
 
     for (int c = 0; c < CYCLES; c++) begin
       filler             = random_word();
@@ -528,6 +557,9 @@ module dei_tile_tb;
       sat4_table[c]      = COLUMNS'(draw());
       valid_table[c]     = 1'b0;
       result_table[c]    = '0;
+      capture_table[c]   = 1'b0;
+      known_table[c]     = 1'b0;
+      output_table[c]    = '0;
     end
 
     // Reset at the start
@@ -579,6 +611,41 @@ module dei_tile_tb;
         end
       end
     end
+
+    // Six edges after each edge, valid or not, the output register shows the
+    // capture register requantized with the settings taken on that edge. A
+    // capture is lost when the reset meets its control in the six cycles
+    // before it.
+    known = 1'b0;
+    for (int e = 0; e + TILE_DEPTH - QUANT_LAG < CYCLES; e++) begin
+      if (capture_table[e]) begin
+        kept = 1'b1;
+        for (int r = e - TILE_DEPTH + QUANT_LAG; r < e; r++) begin
+          if (r >= 0 && !rst_table[r]) begin
+            kept = 1'b0;
+          end
+        end
+        if (kept) begin
+          held  = sum_table[e];
+          known = 1'b1;
+        end
+      end
+      if (known) begin
+        known_table[e + TILE_DEPTH - QUANT_LAG] = 1'b1;
+        for (int j = 0; j < COLUMNS; j++) begin
+          output_table[e + TILE_DEPTH - QUANT_LAG][8*j +: 8] =
+            8'(requantize(int'($signed(held[j])), 32'(scale_table[e][SCALE_W*j +: SCALE_W]),
+                          int'(shift_table[e]), relu_table[e], sat4_table[e][j]));
+        end
+      end
+    end
+
+    for (int c = 0; c < CYCLES; c++) begin
+      if (valid_table[c] && !(known_table[c] && output_table[c] == result_table[c])) begin
+        $display("BENCH FAIL: the output model disagrees with the result of cycle %0d", c);
+        $fatal(1);
+      end
+    end
   endfunction
 
   // ==========================================================================
@@ -608,10 +675,14 @@ module dei_tile_tb;
       end
     end else if (valid_table[c]) begin
       checked_count++;
-      if (res_data !== result_table[c]) begin
+    end
+    if (known_table[c]) begin
+      held_count += valid_table[c] ? 0 : 1;
+      if (res_data !== output_table[c]) begin
         error_count++;
         if (error_count <= MAX_ERRORS) begin
-          $display("cycle %0d: res_data %h, expected %h", c, res_data, result_table[c]);
+          $display("cycle %0d: res_data %h, expected %h%s", c, res_data, output_table[c],
+                   valid_table[c] ? "" : " while no result is valid");
         end
       end
     end
@@ -664,8 +735,8 @@ module dei_tile_tb;
     complete &= covered("unsaturated", exact_count);
     complete &= covered("dropped by reset", dropped_count);
 
-    $display("seed %0d: %0d results checked, %0d dropped by reset, %0d errors",
-             seed, checked_count, dropped_count, error_count);
+    $display("seed %0d: %0d results and %0d outputs between results checked, %0d dropped by reset, %0d errors",
+             seed, checked_count, held_count, dropped_count, error_count);
     $display("halves %0d negative, %0d positive; saturated INT8 %0d high, %0d low; SAT4 %0d high, %0d low",
              half_negative_count, half_positive_count, sat8_high_count, sat8_low_count,
              sat4_high_count, sat4_low_count);

@@ -83,8 +83,10 @@ the test or run that covers it. Bench runs are named by their plusargs
      - An enable flip-flop on a balanced leaf gives about -106 ps of gating
        slack at the root gate.
      - serious
-     - The enable flip-flop sits beside the gate on the root clock, with its
-       next state computed a cycle early.
+     - The enable flip-flop sits beside the gate on the root clock, fed by
+       copies of busy and ``win_ready`` that are held beside it. As built it
+       registers the demand and opens the gate a cycle later, which loses
+       nothing because every request into the gated units is a held level.
      - Sign-off gating slack at both corners; the insertion script.
    * - R10
      - At about 2.5 W/mm2 the top needs about 2.0% of drop, over a 2% share.

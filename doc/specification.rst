@@ -379,10 +379,16 @@ feature unit, fallback unit and the A, B, S and weight memories. Its enable is
 set while a window is full or a tile is in flight (until the output unit has
 released set S and the window), while a weight, scale or layer-table write is
 pending, and while the core's synchronized reset is asserted and for 4 cycles
-after it ends. The enable flip-flop sits beside the gate, is clocked from the
-root, and takes its next state a cycle early. Its busy input is a copy of the
-sequencer's busy state, registered from the next state so that it equals
-busy in every cycle, which sits beside the gate. The video input receiver,
+after it ends. The enable flip-flop sits beside the gate and is clocked from
+the root. It registers the demand, so the gate opens one cycle after a request
+is raised. No request is lost by that cycle, because each request into the
+gated units is a level held until they take it (``win_ready`` until the window
+is taken, a weight write request until its acknowledge), and every signal
+that the output unit sends them comes while busy holds the gate open. The
+busy and ready inputs of the enable are copies of the sequencer's busy state
+and the receiver's ``win_ready``, registered from their units' next states
+so that they equal the originals in every cycle, and they sit beside the
+gate. The video input receiver,
 the window buffers, the output unit and the control unit stay clocked. Each
 tile gates the clock of each weight slot by its load enable.
 

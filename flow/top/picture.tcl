@@ -1,6 +1,6 @@
 # ==============================================================================
 # picture.tcl
-# Placement picture of the top, without the grid
+# Layout picture of the top, without the grid
 # ==============================================================================
 
 read_lef $::env(TECH_LEF)
@@ -19,7 +19,11 @@ gui::set_display_controls "Misc/Detailed view" visible true
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set dbu   [$block getDbUnitsPerMicron]
-save_image -width 1600 \
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
   -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
   $::env(PICTURE)
 exit

@@ -34,7 +34,7 @@ TOP_ENV = DESIGN_TOP=dei_top FLOW_COMMON=flow/common FLOW_SDC=$(TOP_SDC) \
           MACRO_LIBS_SS="$(TOP_MACRO_LIBS)" MACRO_LIBS_FF="$(TOP_MACRO_LIBS_FF)"
 
 .PHONY: top top-synth top-floorplan top-pdn top-sources top-place top-cts top-route top-eco top-gds top-views
-.PHONY: top-picture top-sdc top-early top-design top-clean
+.PHONY: top-picture top-picture-routed top-sdc top-early top-design top-clean
 
 top: top-sdc top-gds top-views top-picture
 
@@ -195,6 +195,13 @@ $(TOP_BUILD)/dei_top_placed.png: $(call stamp,top_picture,$(TOP_BUILD)/4_place.o
 	env $(TOP_ENV) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_BUILD)/4_place.def PICTURE=$@ \
 	    $(subst -exit,-gui,$(OPENROAD)) flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
 
+# The routed top after its ECO stage, smaller, for the README
+top-picture-routed: $(TOP_BUILD)/dei_top_routed.png
+
+$(TOP_BUILD)/dei_top_routed.png: $(call stamp,top_picture_routed,$(TOP_BUILD)/7_eco.odb flow/top/picture.tcl)
+	env $(TOP_ENV) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_BUILD)/7_eco.def PICTURE=$@ PICTURE_WIDTH=1000 \
+	    $(subst -exit,-gui,$(OPENROAD)) flow/top/picture.tcl > $(TOP_LOGS)/picture_routed.log 2>&1
+
 top-early: $(TOP_BUILD)/4_place.odb
 	signoff run signoff/dei_top.toml -j $(THREADS) --early $(TOP_BUILD)/4_place.def \
 	    --out $(BUILD)/signoff_early_top
@@ -206,3 +213,16 @@ top-design:
 top-clean:
 	rm -rf $(TOP_BUILD)/1_synth $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.def $(TOP_BUILD)/*.v \
 	    $(TOP_BUILD)/*.png $(TOP_REPORTS) $(TOP_LOGS)
+
+# ------------------------------------------------------------------------------
+# Slack of the register copies
+# ------------------------------------------------------------------------------
+
+.PHONY: top-copy-slack
+
+top-copy-slack: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/7_eco.odb flow/top/copy_slack.tcl
+	env $(TOP_ENV) STAGE_IN=$(TOP_BUILD)/4_place COPY_STAGE=placed COPY_SLACK_OUT=$(TOP_REPORTS)/copy_slack_placed.txt \
+	    $(PNR) -log $(TOP_LOGS)/copy_slack_placed.log flow/top/copy_slack.tcl > /dev/null
+	env $(TOP_ENV) STAGE_IN=$(TOP_BUILD)/7_eco COPY_STAGE=routed COPY_SLACK_OUT=$(TOP_REPORTS)/copy_slack_routed.txt \
+	    $(PNR) -log $(TOP_LOGS)/copy_slack_routed.log flow/top/copy_slack.tcl > /dev/null
+	@cat $(TOP_REPORTS)/copy_slack_placed.txt $(TOP_REPORTS)/copy_slack_routed.txt

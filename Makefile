@@ -128,14 +128,25 @@ ci-top: ci-tile
 # Sign-off of every level from a clean checkout
 # ==============================================================================
 
-.PHONY: signoff
+.PHONY: signoff signoff-runs signoff-checks
 
-# Every level and every check of the project's own is judged even when an
-# earlier one fails
+# The sign-off runs of both levels and the project's own checks go side by
+# side, and each of them is judged even when an earlier one fails. The top's
+# run follows the tile's, whose run its levels check reads.
+# SIGNOFF_FLAGS=--release makes both runs release runs.
+SIGNOFF_FLAGS ?=
+
 signoff: tile top
+	$(MAKE) -k -j2 --no-print-directory signoff-runs signoff-checks
+
+signoff-runs:
 	status=0; \
-	signoff run signoff/dei_tile.toml -j $(CI_JOBS) --out $(BUILD)/signoff/dei_tile || status=1; \
-	signoff run signoff/dei_top.toml -j $(CI_JOBS) --out $(BUILD)/signoff/dei_top || status=1; \
+	signoff run signoff/dei_tile.toml -j $(CI_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dei_tile || status=1; \
+	signoff run signoff/dei_top.toml -j $(CI_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dei_top || status=1; \
+	exit $$status
+
+signoff-checks:
+	status=0; \
 	for check in tile-check top-check four-state scan-shift-tile scan-shift-top vt-share measure; do \
 	    $(MAKE) $$check || status=1; \
 	done; \

@@ -60,9 +60,10 @@ foreach {side check} {max setup min hold} {
     set rows [path_rows $ends $paths]
     record_rows ${check}_${way}_tiles $rows
     if {[llength $rows]} {
-      with_output_to_variable report {
-        report_checks -through $through -path_delay $side -group_path_count 1 -format full_clock_expanded \
-          -fields {capacitance slew fanout} -digits 2
+      with_output_to_variable report [list report_checks -through $through -path_delay $side \
+        -group_path_count 1 -format full_clock_expanded -fields {capacitance slew fanout} -digits 2]
+      if {$report eq ""} {
+        error "no report of the worst $check path [string map {_ { }} $way] a tile"
       }
       append text "Worst $check path [string map {_ { }} $way] a tile\n\n$report\n"
     }

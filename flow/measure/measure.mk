@@ -36,7 +36,14 @@ MEASURE_LIBS_tt = $(LIBS_TT)
 # OUT.status, and OUT.json once it ends, for the report to judge.
 measure_session = env $(MEASURE_ENV) MEASURE_OUT=$(1) MEASURE_CORNER=$(3) MEASURE_LIBS="$(MEASURE_LIBS_$(3))" \
                   MEASURE_MODE=$(4) MEASURE_SDC=constraints/dei_top.$(4).sdc $(5) \
-                  timeout $(MEASURE_TIME_LIMIT) $(PNR) $(2) > $(1).log 2>&1; echo $$? > $(1).status
+                  timeout $(MEASURE_TIME_LIMIT) $(MEASURE_TOOL) $(2) > $(1).log 2>&1; echo $$? > $(1).status
+
+# Sessions run in the router, and flat timing in OpenSTA, the timer of the
+# sign-off command, two sessions at a time. The router's timer counts an output's setup budget from
+# its reference register's early clock arrival, where sign-off counts it
+# from the late one, 60 ps apart at vin_tready.
+MEASURE_TOOL = $(PNR)
+STA          = sta -threads $(THREADS) -no_splash -exit
 
 # Checks and faults call make again on the make file that was given
 MEASURE_MAKE   := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -84,12 +91,15 @@ measure-insertion:
 MEASURE_TIMING_OUT ?= $(MEASURE_BUILD)/timing
 TIMING_PATHS       := 10
 
+measure-timing: MEASURE_TOOL = $(STA)
 measure-timing:
 	@rm -rf $(MEASURE_TIMING_OUT) && mkdir -p $(MEASURE_TIMING_OUT)
-	@$(call measure_session,$(MEASURE_TIMING_OUT)/func_ss,flow/measure/flat_timing.tcl,ss,func,MEASURE_PATHS=$(TIMING_PATHS))
-	@$(call measure_session,$(MEASURE_TIMING_OUT)/func_ff,flow/measure/flat_timing.tcl,ff,func,MEASURE_PATHS=$(TIMING_PATHS))
-	@$(call measure_session,$(MEASURE_TIMING_OUT)/shift_ss,flow/measure/flat_timing.tcl,ss,shift,MEASURE_PATHS=$(TIMING_PATHS))
-	@$(call measure_session,$(MEASURE_TIMING_OUT)/shift_ff,flow/measure/flat_timing.tcl,ff,shift,MEASURE_PATHS=$(TIMING_PATHS))
+	@($(call measure_session,$(MEASURE_TIMING_OUT)/func_ss,flow/measure/flat_timing.tcl,ss,func,MEASURE_PATHS=$(TIMING_PATHS))) & \
+	 ($(call measure_session,$(MEASURE_TIMING_OUT)/func_ff,flow/measure/flat_timing.tcl,ff,func,MEASURE_PATHS=$(TIMING_PATHS))) & \
+	 wait
+	@($(call measure_session,$(MEASURE_TIMING_OUT)/shift_ss,flow/measure/flat_timing.tcl,ss,shift,MEASURE_PATHS=$(TIMING_PATHS))) & \
+	 ($(call measure_session,$(MEASURE_TIMING_OUT)/shift_ff,flow/measure/flat_timing.tcl,ff,shift,MEASURE_PATHS=$(TIMING_PATHS))) & \
+	 wait
 	@$(MEASURE_REPORT) timing $(MEASURE_TIMING_OUT) --modes func shift --corners ss ff --paths $(TIMING_PATHS)
 
 # ------------------------------------------------------------------------------

@@ -53,9 +53,11 @@ proc write_results {} {
   close $channel
 }
 
-# Text that a report command prints, with one number taken from it
+# Text that a report command prints, with one number taken from it. The
+# command is passed whole, since one timer runs the captured body in the
+# caller's frame and the other in a frame of its own.
 proc report_number {command pattern} {
-  with_output_to_variable text { uplevel 1 $command }
+  with_output_to_variable text [list uplevel #0 $command]
   if {![regexp -line $pattern $text -> value]} {
     error "no '$pattern' in the output of $command"
   }
@@ -149,6 +151,103 @@ if {$bare + $partial > 0.001 * $nets} {
 # The port budgets follow the mean arrival of the built trees, so the
 # constraints are read after the parasitics
 set ::clock_tree_built 1
+
+# In the shift mode scan_mode holds every clock gate's test enable at 1, and
+# the timer then passes no clock edge through the gate, so the registers
+# behind it, the tiles' among them, would go untimed. The test enables are
+# held at 0 here instead, so that the gates pass the clock as they do on the
+# die. The gates' own enable checks are not judged in that mode.
+proc release_gate_test_enables {} {
+  global gate_test_enables
+  if {[info exists gate_test_enables]} {
+    return
+  }
+  set gate_test_enables {}
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    lappend gate_test_enables {*}[get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+  }
+  if {[llength $gate_test_enables] == 0} {
+    error "no clock gate with a test enable"
+  }
+  set_case_analysis 0 $gate_test_enables
+  record gate_test_enables [llength $gate_test_enables]
+}
+
+# Port reference of one clock, taken as sign-off of the top takes it: the
+# top's own edge-triggered register nearest the mean clock arrival of those
+# registers, each midway between its early and late arrival. The tiles'
+# registers and the SRAMs are left out, because the top's sign-off reads them
+# as macros, and the mean of the flat design would otherwise move the budgets
+# the top's views give the SoC.
+proc top_port_reference {clock} {
+  global tiles
+  release_gate_test_enables
+  set_propagated_clock [all_clocks]
+  set prefixes [lmap tile $tiles {string cat [get_full_name $tile] /}]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set inside 0
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} {
+      continue
+    }
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    # A register whose clock the mode stops has no finite arrival
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]
+        || abs($early) > 1e6 || abs($late) > 1e6} {
+      continue
+    }
+    lappend arrivals [list $name [expr {($early + $late) / 2.0}]]
+  }
+  if {[llength $arrivals] == 0} {
+    error "no register of the top on clock $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap row $arrivals {lindex $row 1}]] / [llength $arrivals]}]
+  set ranked [lmap row $arrivals {list [expr {abs([lindex $row 1] - $mean)}] [lindex $row 0]}]
+  set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  record_rows reference_$clock [list [dict create pin $nearest registers [llength $arrivals] mean $mean]]
+  return [list -clock $clock -reference_pin [get_pins $nearest]]
+}
+
+# The committed constraints place the budgets with the sign-off command's
+# helper, which in the flat design would take the mean of every register.
+# A copy of them calls the procedure above instead. A stand-alone SDC with
+# plain budgets has no such call and is read as it is.
+set channel [open $sdc]
+set text [read $channel]
+close $channel
+set calls [regsub -all {\[at_mean_arrival } $text {[top_port_reference } text]
+record reference_calls $calls
+if {$calls > 0} {
+  set sdc $::env(MEASURE_OUT).sdc
+  set channel [open $sdc w]
+  puts -nonewline $channel $text
+  close $channel
+}
 read_sdc $sdc
+release_gate_test_enables
 set_propagated_clock [all_clocks]
+
+# Every register must be clocked, or its paths would drop out unseen
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $early] || abs($early) > 1e6} {
+    incr unclocked
+  }
+}
+record unclocked_registers $unclocked
+if {$unclocked > 0} {
+  error "$unclocked registers have no clock arrival"
+}
 record cells [llength [get_cells -hierarchical -filter "is_hierarchical == false" *]]

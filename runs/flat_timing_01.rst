@@ -52,16 +52,20 @@ Failing endpoints, func, SS        82              0
 Hold, func, FF (ps)                +4.8            +4.8
 Setup across tile edges, SS (ps)   -26.6 (output)  +11.7
 Hold across tile edges, FF (ps)    +16.4           +23.9
+Setup, shift, SS (ps)              not kept        +669.6
+Hold, shift, FF (ps)               not kept        +4.8
+Registers without a clock          not counted     0
 Reference register, clk, SS        every register  top's own
 ================================== =============== ===============
 
 In the shift mode ``scan_mode`` holds every clock gate's test enable at 1,
-and the timer then passes no clock edge through the gate: only 3,096 of the
-top's registers, those on the free tree, had a clock, and neither the gated
-registers nor any tile's were timed in that mode, in this run's first
-sessions nor in the router's before. The flat session now holds the gates'
-test enables at 0, which passes the clock as on the die, and fails when any
-register is left without a clock arrival.
+and OpenSTA then passes no clock edge through the gate. In the first OpenSTA
+sessions of the shift mode only 3,096 of the top's 17,555 registers, those on
+the free tree, had a clock, and no tile register was timed, while the
+check still passed. The router's timer had passed the clock. The flat session
+now holds the 145 gates' test enables at 0, which passes the clock as on the
+die, and fails when any register is left without a clock arrival. With that,
+all registers are clocked in both modes.
 
 The worst setup path is now a register path out of a tile, tile 6's
 ``res_valid`` into its feeder's hold register. The worst hold path lies

@@ -184,7 +184,8 @@ measure-insertion-faults:
 
 # The same slow tile tree launches the tiles' outputs late and takes their
 # inputs late, which only a flat run sees: the worst path across a tile's edge
-# must miss setup by 10 ps or more, and hold by 100 ps or more
+# must miss setup by 10 ps or more, and hold by 100 ps or more. A register
+# whose clock pin is tied low in the tile's netlist must stop the check.
 measure-timing-faults:
 	@mkdir -p $(MEASURE_FAULTS) && $(MEASURE_SLOW_CLOCK)
 	@$(CHECK_FAIL) "slow tile clock tree" "^FLAT TIMING FAIL:.*across tile edges setup -[0-9]{2,}\.[0-9] ps.*hold -[0-9]{3,}\." \
@@ -195,7 +196,12 @@ measure-timing-faults:
 	    $(MEASURE_FAULTS)/timing_missing.log \
 	    $(MEASURE_MAKE) measure-timing MEASURE_TILE_NETLIST=$(MEASURE_FAULTS)/missing.v \
 	    MEASURE_TIMING_OUT=$(MEASURE_FAULTS)/timing_missing \
-	 && echo "FLAT TIMING FAULTS PASS: the slow tile tree and the missing netlist both failed" \
+	 && sed '0,/\.CLK(clknet_[^)]*)/s//.CLK(1'"'"'b0)/' $(MEASURE_TILE_NETLIST) > $(MEASURE_FAULTS)/unclocked.v \
+	 && $(CHECK_FAIL) "register without a clock" "^FLAT TIMING FAIL: cannot measure.*registers have no clock arrival" \
+	    $(MEASURE_FAULTS)/timing_unclocked.log \
+	    $(MEASURE_MAKE) measure-timing MEASURE_TILE_NETLIST=$(MEASURE_FAULTS)/unclocked.v \
+	    MEASURE_TIMING_OUT=$(MEASURE_FAULTS)/timing_unclocked \
+	 && echo "FLAT TIMING FAULTS PASS: the slow tile tree, the missing netlist and the unclocked register all failed" \
 	 || { echo "FLAT TIMING FAULTS FAIL: a fault got through"; exit 1; }
 
 # A copy of the top's netlist whose root clock gate has its enable tied high:

@@ -4,6 +4,10 @@ Casiquiare-DEI hand-off tables
 
 .. sectnum::
 
+The tables below hold figures of the layouts of release 1.0, the tile of run
+tile_route_02 and the top of run top_route_13, on which both levels passed
+their release sign-off (runs signoff_tile_04 and signoff_top_05).
+
 Tile pipeline slack
 ===================
 
@@ -51,7 +55,9 @@ Register copies
 
 The top's registers that were copied because placed timing showed a late
 path out of them are listed, with their fanout and worst slack before and
-after, in the top-level register copies (``flow/top/duplicates.rst``).
+after, in the top-level register copies (``flow/top/duplicates.rst``). The
+slacks after come from the placement and routed layout of run top_route_13
+(``make top-copy-slack``).
 
 The tile's tap, clear and requantize controls reach all 32 multiply
 accumulates, so they are copied by design in the RTL, and no copy was added

@@ -17,8 +17,10 @@ The clock, reset, AXI4-Lite, interrupt and test pins lie on the north edge.
 Signals route on M2 to M7 over the whole block, tiles included, and M8 and M9
 carry power only.
 
-Each figure below is given with the run that produced it. The current layout
-is run top_route_13, the routed top after its timing ECO.
+Each figure below is given with the run that produced it. The layout of
+release 1.0 is that of run top_route_13, the routed top after its timing ECO,
+with the tile of run tile_route_02. Both levels passed their release sign-off
+on it (runs signoff_tile_04 and signoff_top_05).
 
 Clocks
 ======
@@ -161,16 +163,17 @@ pins and the top's cells, and a tile takes 0.5% (3.5 mV), from its M6 pins to
 its cells. The drop in the SoC up to its bumps is outside this budget.
 
 The table gives the power and drop figures with the run of each. Run
-signoff_top_04 is the whole sign-off of the layout of run top_route_13.
+signoff_top_05 is the release sign-off of the layout of run top_route_13, and
+run signoff_tile_04 that of the tile.
 
 =========================================== =============== ===============
 Figure                                      Value           Run
 =========================================== =============== ===============
-Full-load power at TT (``test=workload``)   363.0 mW        signoff_top_04
-Eight tiles within it, 9.615 mW each        76.9 mW         signoff_tile_02
-Current in each rail at full load, at 0.7 V 519 mA          signoff_top_04
-Static drop at the top, VDD and VSS         1.91% and 2.18% signoff_top_04
-Static drop in a tile, VDD and VSS          0.10% and 0.09% signoff_tile_02
+Full-load power at TT (``test=workload``)   363.0 mW        signoff_top_05
+Eight tiles within it, 9.615 mW each        76.9 mW         signoff_tile_04
+Current in each rail at full load, at 0.7 V 519 mA          signoff_top_05
+Static drop at the top, VDD and VSS         1.91% and 2.18% signoff_top_05
+Static drop in a tile, VDD and VSS          0.10% and 0.09% signoff_tile_04
 =========================================== =============== ===============
 
 The rail current is the full-load power divided by the TT supply. The SRAMs
@@ -291,10 +294,6 @@ Limitations
 
 The views and figures above have the limits below.
 
-* The top has not passed one whole sign-off. Run signoff_top_04, on the
-  layout of run top_route_13, passed 28 checks and failed levels alone, on
-  a stale run of the tile; with the tile's new run (signoff_tile_03, which
-  passed) in place, levels passes alone.
 * The SRAMs are the kit's abstract macros with typical timing alone. Paths
   through them are timed with 10% derates and are estimates, and DRC and LVS
   take them as black boxes.
@@ -304,7 +303,7 @@ The views and figures above have the limits below.
   no electromigration limit is judged.
 * The kit has no antenna rules, and no antenna check was made.
 * DRC is judged on a sample of the die's windows as sign-off draws them, 314
-  of 1,568 in run signoff_top_04. Markers of 14 rules that the kit's stock
+  of 1,568 in run signoff_top_05. Markers of 14 rules that the kit's stock
   blocks also break are not judged.
 * The kit has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, no device was extracted, and the tiles were traced to their
@@ -313,11 +312,12 @@ The views and figures above have the limits below.
 * Only the shift mode is constrained. A capture cycle is timed by no mode,
   and no test patterns or fault coverage are given. The shift simulation
   passed on the routed netlists of run top_route_13 and of the tile.
-* Flat timing of run top_route_13 misses on port paths alone, by 33.7 ps of
-  setup at SS (``vin_tready``, ``vout_tdata`` and ``scan_out``), because the
-  flat design draws its reference register from all registers, the tiles'
-  included. The views and the sign-off take the reference of the top's
-  registers. Flat hold passes (+4.8 ps at FF).
+* Flat timing (run flat_timing_01) places the port budgets against the
+  top's own registers, as the top's sign-off and views do, and holds the
+  clock gates' test enables low in the shift mode so that every register is
+  clocked. The gates' enable checks in the shift mode are therefore not
+  judged flat. Its worst figures are +11.7 ps of setup at SS and +4.8 ps of
+  hold at FF.
 * The hand-off and its checks ran on the layout of run top_route_13 (port
   timing within 1.75 ps of the flat design, LEF pins equal to the GDS at
   both levels).

@@ -30,3 +30,5 @@ top_route_13,dei_top,route,6.9,0.0,5.2,,306,0,94682,63,,"input hold margin 25 ps
 signoff_tile_03,dei_tile,signoff,28.4,0.0,2.2,,,0,4904,73.7,26503,whole sign-off with the die-area goal; SIGNOFF PASS
 signoff_top_04,dei_top,signoff,16.8,0.0,5.1,,,0,94682,62.9,106646,"whole sign-off of top_route_13: 28 passed; levels failed on the tile run of the last session, passes alone with the new one"
 flat_timing_01,dei_top,flat,11.7,0.0,4.8,,,,,,,"flat timing of top_route_13 in OpenSTA against the top's own reference register; both modes, SS and FF"
+signoff_tile_04,dei_tile,signoff,28.4,0.0,2.2,,,0,4904,73.7,26503,"release sign-off in a clean clone of 4a3db8e, release 1.0; SIGNOFF PASS"
+signoff_top_05,dei_top,signoff,16.8,0.0,5.1,,,0,94682,62.9,106646,"release sign-off in a clean clone of 4a3db8e, release 1.0, own checks beside it all passed; SIGNOFF PASS"

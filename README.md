@@ -8,58 +8,74 @@ tile at a time. It is built in ASAP7 for 1.35 GHz at the slow corner, as a
 top level (`dei_top`, with 30 SRAMs) holding eight copies of a hardened array
 tile (`dei_tile`).
 
-![Placed top level, run top_route_13](doc/images/dei_top_placed.png)
+![Routed top level after its ECO stage, run top_route_13](doc/images/dei_top_routed.png)
+
+## Release 1.0
+
+Release 1.0 is commit 4a3db8e. A clean clone of the repository was built from
+an empty build folder (`make tile top`) and then checked by `make signoff
+SIGNOFF_FLAGS=--release`, which runs the release sign-off of both levels and
+the project's own checks. Every check passed: SIGNOFF PASS for `dei_tile`
+(run signoff_tile_04) and for `dei_top` (run signoff_top_05), and the
+floorplan, four-state, scan shift, SLVT, clock insertion, flat timing and
+idle power checks. `make handoff` and `make handoff-check` ran in the same
+clone and passed. The routed layouts of that clean build have the same DEF
+and netlist checksums as those of runs tile_route_02 and top_route_13. Later
+commits change documents, run records and a fault test of the flat timing
+check, and nothing that the build or the sign-off reads.
+
+One item stays open in `signoff/pending`, a class that three attempts did
+not close. Global routing of the top leaves 306 gcell edges one track over
+their adjusted capacity, over the south banks of bands 5 and 6, all with
+free tracks; detailed routing routes them with no violation
+(runs top_place_11 and top_route_10).
 
 ## Targets and results
 
 The table gives each target of the specification against the figure measured
-on the RTL and flow of commit 4412460. Tile figures come from the whole
-sign-off of the routed tile (run signoff_tile_03), top figures from the whole
-sign-off of the routed top after its ECO stage (run signoff_top_04, layout of
-run top_route_13), and the flat figures from the project's own measurements
-on that layout (`make measure`).
+on release 1.0. Tile figures come from the release sign-off of the routed
+tile (run signoff_tile_04, layout of run tile_route_02), top figures from the
+release sign-off of the routed top after its ECO stage (run signoff_top_05,
+layout of run top_route_13), and the flat figures from the project's own
+measurements on those layouts (`make measure`, run flat_timing_01 for the
+timing).
 
 | Target | Limit | dei_tile | dei_top |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 740 ps, 25 ps setup and 10 ps hold uncertainty, 5% OCV | setup +28.4 ps, hold +2.2 ps (sign-off, SS, TT and FF, both modes) | setup +16.8 ps, hold +5.1 ps (sign-off, SS, TT and FF, both modes) |
 | AXI4-Lite clock | 1,480 ps, divided from clk | none in the tile | within the figures above |
-| Scan shift | 100 MHz | within the figures above | setup +670.2 ps at SS, hold +5.1 ps at FF |
+| Scan shift | 100 MHz | setup +6,774 ps at SS, hold +2.2 ps at FF | setup +670.2 ps at SS, hold +5.1 ps at FF |
 | Throughput | at most 7,500 cycles a tile | 4,956 cycles a tile (bench, test=workload) | |
 | Latency, first read to write | at most 32 cycles | 31 (H1), asserted in the RTL | |
-| Outline | tile 1.5:1 at 70%, top 2:1 at 62% | die 102.87 x 68.58 um (7,054.8 um2, goal 7,060), 73.7% routed | die 551.664 x 275.940 um (152,226 um2, goal 152,300), 62.9% routed |
+| Outline | tile 1.5:1 at 70%, top 2:1 at 62% | die 102.87 x 68.58 um (7,054.8 um2, goal 7,060), 72.4% placed, 73.7% routed | die 551.664 x 275.940 um (152,226 um2, goal 152,300), 62.2% placed, 62.9% routed |
 | Channels between tiles | at most 12 um | | 8.64 um |
 | Layers | tile to M6; top to M7, M8 and M9 power | signals M2 to M6 | signals M2 to M7, M8 and M9 power |
 | Static IR drop | tile 0.5%, top 2.5% | 0.10% | 1.91% VDD, 2.18% VSS (an estimate: SRAMs at the specification's power) |
-| SLVT share | at most 28% of all cells | 20.0% of the tile's | 18.4% of all 318,670 cells, top and eight tiles |
+| SLVT share | at most 28% of all cells | 24.5% of the tile's 25,681 logic cells | 18.4% of all 318,670 cells, top and eight tiles |
 | Idle power | at most 15% of full load | | 7.4% (10.49 of 142.68 mW, gate-level activity of the routed netlists, `make measure-power`) |
 | Clock insertion | clk 650 ps, aclk 765 ps, gated branch 400 ps | | clk 473.8 ps, aclk 430.0 ps, gated branch 390.5 ps (flat, SS, `make measure-insertion`) |
-| Flat timing | no negative slack | | setup -33.7 ps on port paths alone (`vin_tready`, `vout_tdata`, `scan_out`), hold +4.8 ps; register paths into the tiles +55.7 ps setup, every path across their edges +16.4 ps hold (`make measure-timing`) |
+| Flat timing | no negative slack | | setup +11.7 ps at SS, hold +4.8 ps at FF, both modes; across the tiles' edges +11.7 ps setup and +23.9 ps hold (`make measure-timing`) |
 | DRC and LVS | no error beyond a stock block's | clean | DRC clean on the 314 of 1,568 windows that sign-off draws; LVS clean, SRAMs as black boxes |
 | Equivalence | netlist equal to RTL | synthesized and routed proved | synthesized and routed proved |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 20 of 20 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 20 of 20 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 99.8% |
 
 ## Status
 
-The tile is signed off: its whole sign-off ends SIGNOFF PASS with every check
-and its die-area goal (run signoff_tile_03). The top's whole sign-off on the
-layout of run top_route_13 (run signoff_top_04) passes 28 checks, its
-die-area goal included, and fails one, levels. That check read the tile's
-earlier run, which predated the receiver's ready copy in the top's RTL that
-the tile's bench also reads, while the tile's new run had been written to
-another folder. With the new run in its place, levels passes alone, so the
-top is not yet signed off by one whole run; the next whole run of the top
-needs nothing else changed. `runs/signoff.csv` holds the figures that both
-runs wrote with `--record`.
+Both levels are signed off by release 1.0, with every target of the
+specification met and the project's own checks passing on the same layouts.
+`runs/signoff.csv` holds the figures that the sign-off's record check
+compares against.
 
-The project's own checks pass on the same layouts: clock insertion, idle
-power, SLVT share, the floorplan checks of both levels, the four-state check
-and both scan shift simulations. Two items stay open in `signoff/pending`
-with their causes and attempts: flat timing misses by 33.7 ps on port paths
-alone, because the flat design draws the port budgets' reference register
-from all registers, the tiles' among them, and global routing leaves 306
-gcell edges one track over their reserve, which detailed routing routes
-clean. Release 1.0 has not been made.
+Four tile mutants survive the release run, which counts the top-level
+testbench alone: two data bits of the requantizer and accumulator and two
+control mutants (`acc_capture` and `weight_load` stuck at 1). The tile's own
+bench (`tb/tile`) kills all four, and counts in the ordinary sign-off runs
+(30 of 30 and 20 of 20), but not at a release. The top's one survivor, tile
+4's `weight_load` stuck at 1, is proved to change no output of `dei_top` but
+for one step, from the selected weight word to the column sum, which is the
+same three-register pipeline in both tiles and which the solvers did not
+finish (`tb/README.rst`, Proofs).
 
 The RTL is frozen as of commit d158873. One change came after it, with its
 reason from a routed run: the receiver's `win_ready` has a registered copy
@@ -78,15 +94,18 @@ each with its floorplan, slack, router, early sign-off, equivalence and scan
 shift checks, and the SLVT share across the hierarchy. `make help` lists the
 stages, and each stage keeps its database under `build/` and is redone only
 when the content of its inputs changes. `make signoff` builds every level and
-runs the whole sign-off of each with the project's own checks; what it still
-fails on is listed, with its figure, in `signoff/pending`. `make measure`
-runs the clock insertion, flat timing and idle power measurements, and
-`runs/signoff.csv` holds the figures that `signoff run --record` wrote for the
-sign-off's record check.
+runs the whole sign-off of each beside the project's own checks, and `make
+signoff SIGNOFF_FLAGS=--release` makes both sign-off runs release runs. What
+is still open is listed, with its figure, in `signoff/pending`. `make
+measure` runs the clock insertion, flat timing and idle power measurements,
+`make handoff` writes the hand-off views of both levels into `build/handoff/`
+with a manifest, and `make handoff-check` checks them. `runs/signoff.csv`
+holds the figures that `signoff run --record` wrote for the sign-off's
+record check.
 
 The project needs the installed synthesis, layout, simulation and
 equivalence tools (their versions and the step each runs are in
-`tools/README.rst`), OpenROAD, KLayout, Verilator, Python 3 with NumPy, the
+`tools/README.rst`), OpenROAD, OpenSTA, KLayout, Verilator, Python 3 with NumPy, the
 ASAP7 platform of OpenROAD-flow-scripts, and the `signoff` command, which is
 the project's sign-off.
 

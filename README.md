@@ -26,9 +26,15 @@ check, and nothing that the build or the sign-off reads.
 
 One item stays open in `signoff/pending`, a class that three attempts did
 not close. Global routing of the top leaves 306 gcell edges one track over
-their adjusted capacity, over the south banks of bands 5 and 6, all with
-free tracks; detailed routing routes them with no violation
-(runs top_place_11 and top_route_10).
+their adjusted capacity, all with free tracks, in the logic strips over the
+two banks that stand back to back at the middle band boundary of each
+stripe. Detailed routing routes them with no violation (runs top_place_11
+and top_route_10). Sixteen later trials of strip height, placement regions
+and the grouping of the feeders' pick reached 71 edges at best and none
+zero (run top_place_12). The cut is filled by the neighbouring bands' bank
+words, the weight broadcast and the feature unit's writes, and its fix is a
+change of the neighbour read path in the RTL, which the release does not
+have.
 
 ## Targets and results
 

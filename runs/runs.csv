@@ -33,3 +33,6 @@ flat_timing_01,dei_top,flat,11.7,0.0,4.8,,,,,,,"flat timing of top_route_13 in O
 signoff_tile_04,dei_tile,signoff,28.4,0.0,2.2,,,0,4904,73.7,26503,"release sign-off in a clean clone of 4a3db8e, release 1.0; SIGNOFF PASS"
 signoff_top_05,dei_top,signoff,16.8,0.0,5.1,,,0,94682,62.9,106646,"release sign-off in a clean clone of 4a3db8e, release 1.0, own checks beside it all passed; SIGNOFF PASS"
 top_place_12,dei_top,route,,,,,71,,,,,"sixteen trials on the stripes' overflow to global routing: strip height, regions for the broadcast, feeders and output link, pick grouping; best 71 edges (row channel 6.48 um, banks at the core edge, output link in the row channel); none kept"
+signoff_tile_05,dei_tile,signoff,28.4,0.0,2.2,,,0,4904,73.7,26503,"whole sign-off (make signoff) of commit 9a30ec5 built from an empty build folder on a replaced machine; SIGNOFF PASS, figures equal to the release's"
+signoff_top_06,dei_top,signoff,16.8,0.0,5.1,,306,0,94682,62.9,106646,"whole sign-off (make signoff) of commit 9a30ec5 built from an empty build folder on a replaced machine; SIGNOFF PASS with the record check, and the project's own checks passed"
+top_route_14,dei_top,route,-5.0,,-14.2,,57,0,94784,63,,trial of the neighbour read path selected at the banks (RTL not committed): overflow 60 first and 57 after repair; ECO short on the receiver's input window; not kept

@@ -32,9 +32,12 @@ stripe. Detailed routing routes them with no violation (runs top_place_11
 and top_route_10). Sixteen later trials of strip height, placement regions
 and the grouping of the feeders' pick reached 71 edges at best and none
 zero (run top_place_12). The cut is filled by the neighbouring bands' bank
-words, the weight broadcast and the feature unit's writes, and its fix is a
-change of the neighbour read path in the RTL, which the release does not
-have.
+words, the weight broadcast and the feature unit's writes. The fix at the
+cause, a change of the neighbour read path in the RTL that selects each
+feeder's word at its banks, cut the overflow to 57 edges in a trial (run
+top_route_14). That trial is not kept, because its ECO stage left the
+receiver's input registers short (setup -5.0 ps, hold -14.2 ps), where the
+release has +6.9 and +5.2 ps, and its sign-off was not run.
 
 ## Targets and results
 

@@ -7,13 +7,13 @@ ROOT  := ../..
 BUILD := $(ROOT)/build/formal
 SBY   ?= sby
 
-.PHONY: all proofs faults engine tile engine-fault tile-fault clean
+.PHONY: all proofs faults engine tile column engine-fault tile-fault column-fault clean
 
 all: proofs faults
 
-proofs: engine tile
+proofs: engine tile column
 
-faults: engine-fault tile-fault
+faults: engine-fault tile-fault column-fault
 
 # ------------------------------------------------------------------------------
 # Mutated copies
@@ -47,6 +47,14 @@ $(BUILD)/dei_sequencer_fault.sv: $(ROOT)/rtl/top/dei_sequencer.sv
 	grep -q "SEG_E1:    return 5'd8;" $@
 	test $$(diff $< $@ | grep -c '^>') -eq 1
 
+# Products add their old value. The copy keeps the module name, because it
+# stands in for the column in both places.
+$(BUILD)/column/dei_tile_column_fault.sv: $(ROOT)/rtl/tile/dei_tile_column.sv
+	mkdir -p $(@D)
+	sed -e 's/product\[i\] <= \$$signed(activation/product[i] <= product[i] + $$signed(activation/' $< > $@
+	grep -q 'product\[i\] <= product\[i\] + \$$signed(activation\[8\*i +: 8\]) \* \$$signed(selected' $@
+	test $$(diff $< $@ | grep -c '^>') -eq 1
+
 # ------------------------------------------------------------------------------
 # Runs
 # ------------------------------------------------------------------------------
@@ -76,6 +84,14 @@ tile: $(BUILD)/dei_tile_mutant.sv $(BUILD)/dei_tile_fault.sv
 
 tile-fault: $(BUILD)/dei_tile_mutant.sv $(BUILD)/dei_tile_fault.sv
 	$(call sby_run,tile_slot_check,fault,FAIL)
+
+column: BUILD := $(BUILD)/column
+column: $(BUILD)/column/dei_tile_column_fault.sv
+	$(call sby_run,column_pipe_check,sums,PASS)
+
+column-fault: BUILD := $(BUILD)/column
+column-fault: $(BUILD)/column/dei_tile_column_fault.sv
+	$(call sby_run,column_pipe_check,fault,FAIL)
 
 clean:
 	rm -rf $(BUILD)

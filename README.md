@@ -80,11 +80,7 @@ Four tile mutants survive the release run, which counts the top-level
 testbench alone: two data bits of the requantizer and accumulator and two
 control mutants (`acc_capture` and `weight_load` stuck at 1). The tile's own
 bench (`tb/tile`) kills all four, and counts in the ordinary sign-off runs
-(30 of 30 and 20 of 20), but not at a release. The top's one survivor, tile
-4's `weight_load` stuck at 1, is proved to change no output of `dei_top` but
-for one step, from the selected weight word to the column sum, which is the
-same three-register pipeline in both tiles and which the solvers did not
-finish (`tb/README.rst`, Proofs).
+(30 of 30 and 20 of 20), but not at a release. The top's one survivor, tile 4's `weight_load` stuck at 1, is proved to change no output of `dei_top` in steps joined by written reasoning, the last of which is a bounded check, from any start state, of the column pipeline from the selected weight word to the column sum (`tb/README.rst`, Proofs).
 
 The RTL is frozen as of commit d158873. One change came after it, with its
 reason from a routed run: the receiver's `win_ready` has a registered copy

@@ -280,6 +280,14 @@ The following exceptions keep one read per bank per cycle.
 The bank schedule of every cycle is checked by the reference model, and the
 RTL asserts one access per bank per cycle.
 
+Each bank registers its read data once for each of its three readers, the
+feeders of bands k - 1, k and k + 1: the word of the macro that the reader
+asked for two cycles before, or zero. A band boundary then carries one 64-bit
+word each way, where the registers of all three macros would put 384 wires of
+read data across it, and each feeder picks among three words, one a band.
+The output unit's S word and the low half of the B word, which the own
+feeder merges in H1, have registers of their own.
+
 Results
 -------
 
@@ -326,7 +334,8 @@ the macro reads).
 Cycle  Stage                                               Place
 ====== =================================================== =======
 0      macro read, address from the wrapper's register     feeder
-1      read data registered next to the macro              feeder
+1      read word selected for its feeder, registered at    feeder
+       the bank
 2      halo and padding select, registered                 feeder
 3      tile input register, weight slot selected           tile
 4      eight 8 x 8 products                                tile

@@ -1,6 +1,6 @@
 // ============================================================================
 // dei_sram_128x64.sv
-// Registered wrapper of one 128x64 skip macro
+// Wrapper of one 128x64 skip macro
 // ============================================================================
 
 module dei_sram_128x64 (
@@ -36,9 +36,7 @@ module dei_sram_128x64 (
     .rd_out  (rd_out)
   );
 
-  // Read register
-  always_ff @(posedge clk) begin
-    rdata <= rd_out;
-  end
+  // The macro's output is the read data; the bank registers it per reader
+  assign rdata = rd_out;
 
 endmodule

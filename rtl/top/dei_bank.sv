@@ -34,10 +34,13 @@ module dei_bank
   input  logic [7:0]        wr_addr,
   input  logic [ACT_W-1:0]  wr_data,
 
-  // Read data, three cycles after the port
-  output logic [ACT_W-1:0]  rdata_a,
-  output logic [ACT_W-1:0]  rdata_b,
-  output logic [ACT_W-1:0]  rdata_s
+  // Read data, three cycles after the port: for each of feeders BAND-1,
+  // BAND and BAND+1 the word of the macro that it read, or zero; the S word
+  // for the output unit; the low half of the B word for the own feeder's
+  // H1 merge
+  output logic [ACT_W-1:0]   rdata [3],
+  output logic [ACT_W-1:0]   rdata_s,
+  output logic [ACT_W/2-1:0] merge_data
 );
 
   logic             f0_window_q;
@@ -53,6 +56,12 @@ module dei_bank
   logic [7:0]       b_addr;
   logic             s_ce;
   logic [6:0]       s_addr;
+  logic [2:0]       read_a [2];
+  logic [2:0]       read_b [2];
+  logic [2:0]       read_s [2];
+  logic [ACT_W-1:0] macro_a;
+  logic [ACT_W-1:0] macro_b;
+  logic [ACT_W-1:0] macro_s;
 
   // ==========================================================================
   // Feature unit's writes
@@ -108,7 +117,7 @@ module dei_bank
     .we    (a_we),
     .addr  (a_addr),
     .wdata (a_wdata),
-    .rdata (rdata_a)
+    .rdata (macro_a)
   );
 
   dei_sram_256x64 u_bank_b (
@@ -117,7 +126,7 @@ module dei_bank
     .we    (wr_b),
     .addr  (b_addr),
     .wdata (wr_data),
-    .rdata (rdata_b)
+    .rdata (macro_b)
   );
 
   dei_sram_128x64 u_bank_s (
@@ -126,8 +135,35 @@ module dei_bank
     .we    (wr_s),
     .addr  (s_addr),
     .wdata (wr_data),
-    .rdata (rdata_s)
+    .rdata (macro_s)
   );
+
+  // ==========================================================================
+  // Read registers
+  // ==========================================================================
+
+  // Each reader's set is kept for the two cycles of the macro read, and each
+  // reader's register takes the one word that it asked for, so that a band
+  // boundary carries one word each way rather than all three macros' words.
+  // The output unit's S word and the merge word keep registers of their own.
+  always_ff @(posedge gclk) begin
+    read_a[0] <= rd_a;
+    read_b[0] <= rd_b;
+    read_s[0] <= rd_s;
+    read_a[1] <= read_a[0];
+    read_b[1] <= read_b[0];
+    read_s[1] <= read_s[0];
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int i = 0; i < 3; i++) begin
+      rdata[i] <= (macro_a & {ACT_W{read_a[1][i]}})
+                | (macro_b & {ACT_W{read_b[1][i]}})
+                | (macro_s & {ACT_W{read_s[1][i]}});
+    end
+    rdata_s    <= macro_s;
+    merge_data <= macro_b[ACT_W/2-1:0];
+  end
 
   // ==========================================================================
   // One access per bank and cycle (design review R1)

@@ -180,16 +180,15 @@ module dei_engine
   logic             mr_b    [BANDS];
   logic [7:0]       wr_addr [BANDS];
   logic [ACT_W-1:0] wr_data [BANDS];
-  logic [ACT_W-1:0] rdata_a [BANDS];
-  logic [ACT_W-1:0] rdata_b [BANDS];
-  logic [ACT_W-1:0] rdata_s [BANDS];
+  logic [ACT_W-1:0]   rdata      [BANDS][3];
+  logic [ACT_W-1:0]   rdata_s    [BANDS];
+  logic [ACT_W/2-1:0] merge_data [BANDS];
 
   for (genvar k = 0; k < BANDS; k++) begin : u_band
 
-    // Neighbours, index 0 to 2 for bands k-1 to k+1
-    logic [ACT_W-1:0] near_a [3];
-    logic [ACT_W-1:0] near_b [3];
-    logic [ACT_W-1:0] near_s [3];
+    // Neighbours, index 0 to 2 for bands k-1 to k+1. Band k is reader 2-i
+    // of band k+i-1's bank.
+    logic [ACT_W-1:0] near [3];
     logic [2:0]       bank_rd_a;
     logic [2:0]       bank_rd_b;
     logic [2:0]       bank_rd_s;
@@ -197,17 +196,13 @@ module dei_engine
 
     always_comb begin
       for (int i = 0; i < 3; i++) begin
-        near_a[i]       = '0;
-        near_b[i]       = '0;
-        near_s[i]       = '0;
+        near[i]         = '0;
         bank_rd_a[i]    = 1'b0;
         bank_rd_b[i]    = 1'b0;
         bank_rd_s[i]    = 1'b0;
         bank_rd_addr[i] = '0;
         if (k + i >= 1 && k + i <= BANDS) begin
-          near_a[i]       = rdata_a[k+i-1];
-          near_b[i]       = rdata_b[k+i-1];
-          near_s[i]       = rdata_s[k+i-1];
+          near[i]         = rdata[k+i-1][2-i];
           bank_rd_a[i]    = rd_en[k+i-1] && rd_set[k+i-1][SET_A] && rd_dir[k+i-1][2-i];
           bank_rd_b[i]    = rd_en[k+i-1] && rd_set[k+i-1][SET_B] && rd_dir[k+i-1][2-i];
           bank_rd_s[i]    = rd_en[k+i-1] && rd_set[k+i-1][SET_S] && rd_dir[k+i-1][2-i];
@@ -229,9 +224,8 @@ module dei_engine
       .rd_set         (rd_set[k]),
       .rd_dir         (rd_dir[k]),
       .rd_addr        (rd_addr[k]),
-      .rdata_a        (near_a),
-      .rdata_b        (near_b),
-      .rdata_s        (near_s),
+      .rdata          (near),
+      .merge_data     (merge_data[k]),
       .wr_a           (wr_a[k]),
       .wr_b           (wr_b[k]),
       .wr_s           (wr_s[k]),
@@ -265,9 +259,9 @@ module dei_engine
       .mr_b       (mr_b[k]),
       .wr_addr    (wr_addr[k]),
       .wr_data    (wr_data[k]),
-      .rdata_a    (rdata_a[k]),
-      .rdata_b    (rdata_b[k]),
-      .rdata_s    (rdata_s[k])
+      .rdata      (rdata[k]),
+      .rdata_s    (rdata_s[k]),
+      .merge_data (merge_data[k])
     );
 
   end

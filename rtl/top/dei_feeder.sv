@@ -24,10 +24,12 @@ module dei_feeder
   output logic [2:0]           rd_dir,
   output logic [7:0]           rd_addr,
 
-  // Read data, index 0 to 2 for bands BAND-1 to BAND+1
-  input  logic [ACT_W-1:0]     rdata_a [3],
-  input  logic [ACT_W-1:0]     rdata_b [3],
-  input  logic [ACT_W-1:0]     rdata_s [3],
+  // Read data, index 0 to 2 for bands BAND-1 to BAND+1: each bank's word
+  // for this feeder, already selected from its set, or zero
+  input  logic [ACT_W-1:0]     rdata [3],
+
+  // Low half of the own B bank's word, for the H1 merge
+  input  logic [ACT_W/2-1:0]   merge_data,
 
   // Write-back to the own banks
   output logic                 wr_a,
@@ -283,11 +285,9 @@ module dei_feeder
   logic              rd0_first;
   logic              rd0_last;
   logic [SLOT_W-1:0] rd0_slot;
-  logic [2:0]        rd0_set;
   logic [2:0]        rd0_dir;
   logic [1:0]        rd0_lane;
   logic              rd1_en;
-  logic [2:0]        rd1_set;
   logic [2:0]        rd1_dir;
   logic [1:0]        rd1_lane;
 
@@ -322,11 +322,9 @@ module dei_feeder
     req_slot      <= rd.slot;
     req_lane      <= rd.lane;
     rd0_slot      <= req_slot;
-    rd0_set       <= rd_set;
     rd0_dir       <= rd_dir;
     rd0_lane      <= req_lane;
     tile_ctl_slot <= rd0_slot;
-    rd1_set       <= rd0_set;
     rd1_dir       <= rd0_dir;
     rd1_lane      <= rd0_lane;
   end
@@ -335,12 +333,13 @@ module dei_feeder
   // Halo and padding select (cycle 2)
   // ==========================================================================
 
-  // Each of the nine read words (three sets of three bands) is picked by its
-  // own register, decoded a cycle ahead. The low half of the activation
-  // takes the low or the high half of the word, the high half only a full
-  // word. Every pick is held in two copies, each gating 16 bits, where the
-  // decoded read used to gate some 200.
-  localparam int SOURCES = 9;
+  // Each bank selects this feeder's word from its set, so each of the three
+  // read words (one a band) is picked by its own register, decoded a cycle
+  // ahead. The low half of the activation takes the low or the high half of
+  // the word, the high half only a full word. Every pick is held in two
+  // copies, each gating 16 bits, where the decoded read used to gate some
+  // 200.
+  localparam int SOURCES = 3;
   localparam int COPIES  = 2;
   localparam int SLICE_W = ACT_W / 2 / COPIES;
 
@@ -356,12 +355,8 @@ module dei_feeder
 
   always_comb begin
     for (int d = 0; d < 3; d++) begin
-      pick[3*SET_A + d]   = rd1_en && rd1_set[SET_A] && rd1_dir[d];
-      pick[3*SET_B + d]   = rd1_en && rd1_set[SET_B] && rd1_dir[d];
-      pick[3*SET_S + d]   = rd1_en && rd1_set[SET_S] && rd1_dir[d];
-      source[3*SET_A + d] = rdata_a[d];
-      source[3*SET_B + d] = rdata_b[d];
-      source[3*SET_S + d] = rdata_s[d];
+      pick[d]   = rd1_en && rd1_dir[d];
+      source[d] = rdata[d];
     end
     low_pick  = pick & {SOURCES{rd1_lane != LANE_HIGH}};
     high_pick = pick & {SOURCES{rd1_lane == LANE_HIGH}};
@@ -473,7 +468,7 @@ module dei_feeder
 
   always_comb begin
     case (wb_layer)
-      LAYER_H1:   wr_data = wb_pass ? {tile_res_data, rdata_b[1][31:0]} : {32'd0, tile_res_data};
+      LAYER_H1:   wr_data = wb_pass ? {tile_res_data, merge_data} : {32'd0, tile_res_data};
       LAYER_HEAD: wr_data = {pixel, hold};
       default:    wr_data = {tile_res_data, hold[31:0]};
     endcase

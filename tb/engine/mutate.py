@@ -61,7 +61,7 @@ MUTATIONS = [
      "d1.lane = sched.col[0] ? LANE_LOW : LANE_HIGH;",
      r"a_d1 band \d+ word"),
     ("h1-merge-lost", "rtl/top/dei_feeder.sv",
-     "{tile_res_data, rdata_b[1][31:0]}",
+     "{tile_res_data, merge_data}",
      "{tile_res_data, 32'd0}",
      r"b_h1 band \d+ word"),
     ("write-while-busy", "rtl/top/dei_weight_path.sv",

@@ -146,6 +146,20 @@ proc register_arrival {net_name} {
   return [expr {$count ? $sum / $count : 0.0}]
 }
 
+# Worst slew at the input pins on a net, at the slow corner's estimate
+proc net_input_slew {net_name} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    foreach edge {rise fall} {
+      set slew [get_property $pin slew_max_$edge]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
 set leaves_of   [dict create]
 set leaf_master [[ord::get_db] findMaster $sram_leaf_buffer]
 foreach entry $sram_pins {
@@ -188,10 +202,21 @@ foreach entry $sram_pins {
     if {$driver eq "NULL" || [lsearch -exact $clock_buffers [[[$driver getInst] getMaster] getName]] < 0} {
       break
     }
+    set child_net  $parent_net
     set parent_net [[[$driver getInst] findITerm A] getNet]
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $parent_net
     estimate_parasitics -placement
+    # A net high in the tree spans a stripe, and each SRAM buffer on it adds
+    # a long branch: the climb stops below the level whose slew would pass
+    # the bound
+    if {[net_input_slew [$parent_net getName]] > $sram_leaf_max_slew} {
+      set parent_net $child_net
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $parent_net
+      estimate_parasitics -placement
+      break
+    }
     incr level
   }
   puts [format "SRAMs: %s clocked at %.1f ps, %d levels over its leaf, against %.1f ps" \

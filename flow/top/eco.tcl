@@ -83,8 +83,89 @@ if {[llength $joined] != $tile_chains / 2} {
   error "expected [expr {$tile_chains / 2}] lower-row chain inputs, found [llength $joined]"
 }
 puts "ECO: [llength $joined] lower-row chain inputs driven from the row channel"
+
+# The inputs' paths lie in a window between setup at SS and hold at FF. A
+# port's chain runs from the port through buffers to the first gate that is
+# not a buffer, and stops at a net of more than four loads (a tree such as
+# the reset's). Returns the chain buffers and the chain nets.
+proc input_chains {block} {
+  set buffers {}
+  set visited {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    while {[llength $nets] > 0} {
+      set net  [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set loads [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}
+      }]
+      if {[llength $loads] > 4} {
+        continue
+      }
+      lappend visited $net
+      foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {![regexp {^BUFx[0-9a-z]+_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]} {
+          continue
+        }
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $buffers $visited]
+}
+
+# The hold buffers that the clock tree and routing stages put on the chains
+# were sized on earlier parasitics, and the routed views read them up to 30
+# ps over what FF needs, at twice that in setup at SS. They are taken out
+# and the chains repaired once on the routed extraction.
+lassign [input_chains $block] chain_buffers chain_nets
+set hold_names [lmap inst $chain_buffers {
+  expr {[string match hold* [$inst getName]] ? [$inst getName] : [continue]}
+}]
+if {[llength $hold_names] > 0} {
+  remove_buffers {*}$hold_names
+}
+puts "ECO: [llength $hold_names] hold buffers taken off the input chains, [slack_line]"
+
+# Each buffer left on a chain takes the super-low-Vt cell of its size: its
+# delay grows 1.7 times from FF to SS, a regular-Vt buffer's 2.5 times, so
+# the hold delay that FF needs costs less of the setup at SS.
+proc fast_chains {block} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach inst [lindex [input_chains $block] 0] {
+    set master [[$inst getMaster] getName]
+    regexp {^(BUFx[0-9a-z]+_ASAP7_75t_)(R|L|SL)$} $master -> stem vt
+    if {$vt ne "SL"} {
+      set fast [$db findMaster ${stem}SL]
+      if {$fast eq "NULL"} {
+        error "no super-low-Vt twin of $master"
+      }
+      $inst swapMaster $fast
+      incr swapped
+    }
+  }
+  return $swapped
+}
+puts "ECO: [fast_chains $block] buffers on the input chains made super-low-Vt, [slack_line]"
+
+# Hold repair takes super-low-Vt buffers alone, for the same reason
 repair_timing -setup -setup_margin $eco_setup_margin
+set slow_buffers [get_lib_cells {*/BUFx*_ASAP7_75t_R */BUFx*_ASAP7_75t_L}]
+set_dont_use $slow_buffers
 repair_timing -hold -hold_margin $eco_hold_margin
+unset_dont_use $slow_buffers
+set_dont_use $::env(DONT_USE)
+lassign [input_chains $block] chain_buffers chain_nets
+puts "ECO: [llength $chain_buffers] buffers on the input chains after repair, [slack_line]"
 
 set changed {}
 set locked  {}
@@ -121,6 +202,14 @@ foreach inst $changed {
       odb::dbWire_destroy $wire
       incr rerouted
     }
+  }
+}
+# The chains' nets lost or gained buffers
+foreach net $chain_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
 puts "ECO: $rerouted nets to route again"

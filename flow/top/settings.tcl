@@ -105,6 +105,7 @@ set clock_layer     M5        ;# the trees' trunks are priced as M5 wire
 set max_skew        30        ;# ps
 set sram_leaf_buffer BUFx8_ASAP7_75t_SL
 set sram_clock_advance 70     ;# ps at the slow corner, about 40 at the fast one
+set sram_leaf_max_slew 250    ;# ps, estimated at SS on a net that SRAM leaf buffers join (routed reads about 3/4)
 # Delay buffers share the trees' threshold voltage, so that a branch put in
 # step at the slow corner stays in step at the fast one. With regular-Vt
 # delay buffers the free tree came 84 ps ahead of the gated tree at FF while

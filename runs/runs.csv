@@ -36,3 +36,9 @@ top_place_12,dei_top,route,,,,,71,,,,,"sixteen trials on the stripes' overflow t
 signoff_tile_05,dei_tile,signoff,28.4,0.0,2.2,,,0,4904,73.7,26503,"whole sign-off (make signoff) of commit 9a30ec5 built from an empty build folder on a replaced machine; SIGNOFF PASS, figures equal to the release's"
 signoff_top_06,dei_top,signoff,16.8,0.0,5.1,,306,0,94682,62.9,106646,"whole sign-off (make signoff) of commit 9a30ec5 built from an empty build folder on a replaced machine; SIGNOFF PASS with the record check, and the project's own checks passed"
 top_route_14,dei_top,route,-5.0,,-14.2,,57,0,94784,63,,trial of the neighbour read path selected at the banks (RTL not committed): overflow 60 first and 57 after repair; ECO short on the receiver's input window; not kept
+top_route_15,dei_top,route,4.4,,3.1,,15,0,,,,"read words selected at the banks (RTL), SLVT buffers on the input chains in the ECO; overflow 21 first and 15 after repair; sign-off slack passed alone, electrical failed on nine SRAM leaf buffers' slew (0.343 ns); not kept"
+top_route_16,dei_top,route,8.9,,5.5,,360,0,,,,"as 15 with the broadcast region at 1.2 tile widths and the SRAM clock climb bounded for slew; overflow moved beside band 1's A macro (363 first); not kept"
+top_route_17,dei_top,route,-3.3,,3.6,,36,0,,,,"as 15 with the SRAM clock climb bounded for slew; overflow 41 first and 36 after repair; receiver setup -1.4 ps at SS in a one-corner session"
+top_route_18,dei_top,route,4.9,,5.3,,36,0,93728,62,,"as 17 with the input chains' hold buffers taken out and repaired with SLVT buffers in the ECO; sign-off slack +11.6 ps setup and +5.2 ps hold, electrical passed, alone"
+signoff_tile_06,dei_tile,signoff,28.4,0.0,2.2,,,0,4904,73.7,26503,"whole sign-off (make signoff SIGNOFF_FLAGS=--record) of commit 0ed75b7; SIGNOFF PASS, figures equal to the release's, mutants 30 of 30 and 20 of 20 with the tile's bench"
+signoff_top_07,dei_top,signoff,11.6,0.0,5.2,,36,0,93728,62.3,96743,"whole sign-off (make signoff SIGNOFF_FLAGS=--record) of commit 0ed75b7, layout of top_route_18; SIGNOFF PASS, own checks passed (flat timing +8.4 / +4.8 ps, insertion clk 454.5, aclk 423.0, gated branch 372.4 ps, idle power 7.3%, SLVT 17.7%)"

@@ -6,7 +6,11 @@ Casiquiare-DEI hand-off tables
 
 The tables below hold figures of the layouts of release 1.0, the tile of run
 tile_route_02 and the top of run top_route_13, on which both levels passed
-their release sign-off (runs signoff_tile_04 and signoff_top_05).
+their release sign-off (runs signoff_tile_04 and signoff_top_05). The later
+top of run top_route_18 (sign-off run signoff_top_07) was not measured for
+these tables; its idle power ratio is 7.3% (10.42 of 142.86 mW, ``make
+measure-power`` in the same ``make signoff``), and its feeders pick among
+three words where the copies table counts nine.
 
 Tile pipeline slack
 ===================

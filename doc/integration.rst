@@ -22,6 +22,15 @@ release 1.0 is that of run top_route_13, the routed top after its timing ECO,
 with the tile of run tile_route_02. Both levels passed their release sign-off
 on it (runs signoff_tile_04 and signoff_top_05).
 
+Later commits changed the top's RTL (each bank selects its readers' words)
+and its layout flow; their layout, run top_route_18, passed the whole
+sign-off as run signoff_top_07 with the same ports, outline, pins, clocks
+and constraints. These notes keep release 1.0's figures. The README's table
+gives the later layout's timing, insertion, drop and power beside them, and
+its hand-off views passed ``make handoff-check`` (port timing within 10 ps
+of the flat design at 30 sampled ports, LEF pins equal to the GDS at both
+levels).
+
 Clocks
 ======
 

@@ -42,3 +42,5 @@ top_route_17,dei_top,route,-3.3,,3.6,,36,0,,,,"as 15 with the SRAM clock climb b
 top_route_18,dei_top,route,4.9,,5.3,,36,0,93728,62,,"as 17 with the input chains' hold buffers taken out and repaired with SLVT buffers in the ECO; sign-off slack +11.6 ps setup and +5.2 ps hold, electrical passed, alone"
 signoff_tile_06,dei_tile,signoff,28.4,0.0,2.2,,,0,4904,73.7,26503,"whole sign-off (make signoff SIGNOFF_FLAGS=--record) of commit 0ed75b7; SIGNOFF PASS, figures equal to the release's, mutants 30 of 30 and 20 of 20 with the tile's bench"
 signoff_top_07,dei_top,signoff,11.6,0.0,5.2,,36,0,93728,62.3,96743,"whole sign-off (make signoff SIGNOFF_FLAGS=--record) of commit 0ed75b7, layout of top_route_18; SIGNOFF PASS, own checks passed (flat timing +8.4 / +4.8 ps, insertion clk 454.5, aclk 423.0, gated branch 372.4 ps, idle power 7.3%, SLVT 17.7%)"
+signoff_tile_07,dei_tile,signoff,28.4,0.0,2.2,,,0,4904,73.7,26503,"whole sign-off (make signoff) in a clean clone of commit c5c370d built from an empty build folder; SIGNOFF PASS with the record check; tile DEF equal to tile_route_02's"
+signoff_top_08,dei_top,signoff,11.6,0.0,5.2,,36,0,93728,62.3,96743,"whole sign-off (make signoff) in a clean clone of commit c5c370d built from an empty build folder; SIGNOFF PASS with the record check (20 of 20), own checks passed; DEF equal to top_route_18's"

@@ -41,8 +41,12 @@ chains on the routed extraction and bounds the SRAM clock climb for slew
 ended SIGNOFF PASS for `dei_tile` (run signoff_tile_06) and for `dei_top`
 (run signoff_top_07), with the floorplan, four-state, scan shift, SLVT,
 clock insertion, flat timing and idle power checks passing beside them, and
-wrote `runs/signoff.csv`. These are not release runs, and the hand-off
-target and its check were not run on this layout.
+wrote `runs/signoff.csv`. A clean clone of commit c5c370d, built from an
+empty build folder, gave the same tile and top DEFs, and its `make signoff`
+ended SIGNOFF PASS at both levels with the record check passing and every
+own check passing again (runs signoff_tile_07 and signoff_top_08). `make
+handoff` and `make handoff-check` passed on this layout too. These are not
+release runs: release 1.0 stays the hand-off that the documents describe.
 
 One item stays open in `signoff/pending`, a class that three attempts did
 not close. Global routing of the top leaves 36 gcell edges one track over

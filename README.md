@@ -36,7 +36,7 @@ Later commits change the top: each bank now selects its readers' words
 before its read registers, and the layout flow repairs the top's input
 chains on the routed extraction and bounds the SRAM clock climb for slew
 (runs top_route_15 to top_route_18). The tile is unchanged. On commit
-0ed75b7, in a build folder first made this session on a replaced machine,
+0ed75b7, in a build folder first made on a replaced machine,
 `make signoff SIGNOFF_FLAGS=--record`
 ended SIGNOFF PASS for `dei_tile` (run signoff_tile_06) and for `dei_top`
 (run signoff_top_07), with the floorplan, four-state, scan shift, SLVT,

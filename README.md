@@ -23,9 +23,10 @@ the project's own checks. Every check passed: SIGNOFF PASS for `dei_tile`
 floorplan, four-state, scan shift, SLVT, clock insertion, flat timing and
 idle power checks. `make handoff` and `make handoff-check` ran in the same
 clone and passed. The routed layouts of that clean build have the same DEF
-and netlist checksums as those of runs tile_route_02 and top_route_13. Later
-commits change documents, run records and a fault test of the flat timing
-check, and nothing that the build or the sign-off reads.
+and netlist checksums as those of runs tile_route_02 and top_route_13. The
+commits up to 76096c3 changed documents, run records, proofs and a fault
+test of the flat timing check, and nothing that the build or the sign-off
+reads; the later ones change the top, as the next section says.
 
 Release 1.0 is the hand-off that `doc/handoff.rst` and `doc/integration.rst`
 describe, with its layouts of runs tile_route_02 and top_route_13.

@@ -95,6 +95,37 @@ clock_tree_synthesis -max_skew $max_skew -buf_list $clock_buffers \
   -clk_nets [list clk_free [$gated_net getName] aclk]
 
 # ------------------------------------------------------------------------------
+# Root gate
+# ------------------------------------------------------------------------------
+
+# The RTL instantiates a regular-Vt gate of the smallest drive, whose delay
+# grows more from FF to SS than the trees' super-low-Vt buffers. It takes
+# the trees' threshold voltage here, at the drive that clocks its tree's
+# first buffers earliest at SS.
+proc sink_arrival {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin arrival_max_rise])}]
+  }
+  return $worst
+}
+
+set root_gate_cells {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+set_propagated_clock [all_clocks]
+set best_gate ""
+foreach name $root_gate_cells {
+  $gate_inst swapMaster [[ord::get_db] findMaster $name]
+  estimate_parasitics -placement
+  set arrival [sink_arrival $gated_net]
+  if {$best_gate eq "" || $arrival < $best_arrival} {
+    set best_gate $name
+    set best_arrival $arrival
+  }
+}
+$gate_inst swapMaster [[ord::get_db] findMaster $best_gate]
+puts [format "Root: gate %s, first buffers clocked at %.1f ps" $best_gate $best_arrival]
+
+# ------------------------------------------------------------------------------
 # SRAMs on the register tree
 # ------------------------------------------------------------------------------
 

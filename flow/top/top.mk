@@ -226,3 +226,23 @@ top-copy-slack: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/7_eco.odb flow/top/copy_sl
 	env $(TOP_ENV) STAGE_IN=$(TOP_BUILD)/7_eco COPY_STAGE=routed COPY_SLACK_OUT=$(TOP_REPORTS)/copy_slack_routed.txt \
 	    $(PNR) -log $(TOP_LOGS)/copy_slack_routed.log flow/top/copy_slack.tcl > /dev/null
 	@cat $(TOP_REPORTS)/copy_slack_placed.txt $(TOP_REPORTS)/copy_slack_routed.txt
+
+# ------------------------------------------------------------------------------
+# Offsets of the clock branches from the port budgets' reference
+# ------------------------------------------------------------------------------
+
+.PHONY: top-clock-offsets
+
+# One session a corner on the final database, as sign-off times the ports
+TOP_OFFSET_STAGE ?= 7_eco
+
+top-clock-offsets: $(TOP_BUILD)/$(TOP_OFFSET_STAGE).odb flow/top/clock_offsets.tcl
+	@mkdir -p $(TOP_REPORTS) $(TOP_LOGS)
+	@for corner in ss ff; do \
+	    libs="$(TOP_VIEW_LIBS_ss)"; [ $$corner = ff ] && libs="$(TOP_VIEW_LIBS_ff)"; \
+	    env $(TOP_ENV) STAGE_IN=$(TOP_BUILD)/$(TOP_OFFSET_STAGE) OFFSET_CORNER=$$corner OFFSET_LIBS="$$libs" \
+	        OFFSET_OUT=$(TOP_REPORTS)/clock_offsets_$(TOP_OFFSET_STAGE)_$$corner.txt \
+	        $(PNR) -log $(TOP_LOGS)/clock_offsets_$$corner.log flow/top/clock_offsets.tcl > /dev/null \
+	        || { tail -20 $(TOP_LOGS)/clock_offsets_$$corner.log; exit 1; }; \
+	    cat $(TOP_REPORTS)/clock_offsets_$(TOP_OFFSET_STAGE)_$$corner.txt; \
+	done

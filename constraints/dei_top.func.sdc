@@ -53,10 +53,10 @@ set clk_reference  [at_mean_arrival clk]
 set aclk_reference [at_mean_arrival aclk]
 
 # The layout flow may set SDC_INPUT_HOLD_MARGIN (ps) to time the inputs'
-# minimum delays that much earlier. Its sessions hold both corners and take
-# another reference register than a session of one corner does, up to 13 ps
-# apart at FF, so the margin keeps its hold repair on the safe side. Sign-off
-# reads the budgets themselves.
+# minimum delays that much earlier. Its sessions hold both corners and can
+# take another reference register than a session of one corner does, and
+# its extraction is not sign-off's, so the margin keeps its hold repair on
+# the safe side. Sign-off reads the budgets themselves.
 if {[info exists ::env(SDC_INPUT_HOLD_MARGIN)]} {
     set input_min_delay [expr {-$::env(SDC_INPUT_HOLD_MARGIN)}]
 } else {

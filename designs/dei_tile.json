@@ -51,7 +51,7 @@
     "plusargs": ["+test=workload", "+test=extremes", "+test=complement", "+test=parity", "+test=stalls +seed=1"]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/dei_model.py",
   "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeram_256x128"],
   "platform": "asap7",
   "flow": {"config": "flow/tile/tile.mk", "sdc": ["constraints/dei_tile.func.sdc"]},

@@ -87,7 +87,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/dei_model.py",
   "macros": [
     "fakeram_256x64",
     "fakeram7_128x64",

@@ -524,6 +524,20 @@ module dei_feeder
     end
   end
 
+  // Edges in a row without reset, so that a check whose window a short
+  // reset cuts is passed by
+  /* verilator lint_off PROCASSINIT */
+  bit [5:0] run_edges = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge gclk) begin
+    if (!core_rst_n) begin
+      run_edges <= '0;
+    end else if (run_edges != '1) begin
+      run_edges <= run_edges + 6'd1;
+    end
+  end
+
   // The checks look back from the write, so that both simulators run them.
   // Each looks only at cycles after a reset was seen and released, because
   // the registers are unknown or random until the gated clock has seen one.
@@ -531,28 +545,28 @@ module dei_feeder
 
   // The tile returns a result 12 cycles after ctl_last
   result_timing: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
-    $past(core_rst_n && reset_seen, 12) === 1'b1 |-> tile_res_valid == $past(tile_ctl_last, 12));
+    $past(reset_seen, 12) && run_edges >= 6'd12 |-> tile_res_valid == $past(tile_ctl_last, 12));
 
   // A word is written 14 cycles after the port read of its last activation
   last_read_span: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
-    $past(core_rst_n && reset_seen, 15) === 1'b1
+    $past(reset_seen, 15) && run_edges >= 6'd15
     |-> wr_any == ($past(req_last, 14) && $past(word_last, 15)));
 
   // and at most 32 cycles after the port read of its first
   e1_first_span: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
-    $past(core_rst_n && reset_seen, 32) === 1'b1 && $past(req_first, 31) && $past(word_first, 32)
+    $past(reset_seen, 32) && run_edges >= 6'd32 && $past(req_first, 31) && $past(word_first, 32)
     && $past(sched.layer, 32) == LAYER_E1 |-> wr_any);
   dn_first_span: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
-    $past(core_rst_n && reset_seen, 18) === 1'b1 && $past(req_first, 17) && $past(word_first, 18)
+    $past(reset_seen, 18) && run_edges >= 6'd18 && $past(req_first, 17) && $past(word_first, 18)
     && $past(sched.layer, 18) == LAYER_DN |-> wr_any);
   h1_first_span: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
-    $past(core_rst_n && reset_seen, 32) === 1'b1 && $past(req_first, 31) && $past(word_first, 32)
+    $past(reset_seen, 32) && run_edges >= 6'd32 && $past(req_first, 31) && $past(word_first, 32)
     && $past(sched.layer, 32) == LAYER_H1 |-> wr_any);
   d1_first_span: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
-    $past(core_rst_n && reset_seen, 18) === 1'b1 && $past(req_first, 17) && $past(word_first, 18)
+    $past(reset_seen, 18) && run_edges >= 6'd18 && $past(req_first, 17) && $past(word_first, 18)
     && $past(sched.layer, 18) == LAYER_D1 |-> wr_any);
   head_first_span: assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
-    $past(core_rst_n && reset_seen, 18) === 1'b1 && $past(req_first, 17) && $past(word_first, 18)
+    $past(reset_seen, 18) && run_edges >= 6'd18 && $past(req_first, 17) && $past(word_first, 18)
     && $past(sched.layer, 18) == LAYER_HEAD |-> wr_any);
 
   /* verilator lint_on TICKCOUNT */

@@ -39,6 +39,7 @@ include flow/tile/tile.mk
 include $(wildcard flow/top/*.mk)
 include flow/measure/measure.mk
 include flow/handoff/handoff.mk
+include tb/checks.mk
 
 .PHONY: help
 
@@ -48,6 +49,7 @@ help:
 	@echo "All of the tile: tile, and tile-clean to start again"
 	@echo "Top stages: as flow/top/top.mk lists them"
 	@echo "Hand-off: handoff handoff-check handoff-check-faults"
+	@echo "Engine and proofs: engine-bench engine-faults proofs proof-faults"
 
 # ==============================================================================
 # Top-level floorplan check
@@ -98,13 +100,14 @@ ci-model:
 	python3 model/test_model.py
 	python3 model/dei_schedule.py
 
-# Specification lock, design, bench, coverage and mutants at both levels
+# Specification lock, design, bench, coverage and mutants at both levels, then
+# the engine bench and the proofs with their faults
 ci-function:
 	signoff run signoff/dei_tile.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out $(CI_OUT)/tile_function
 	signoff run signoff/dei_top.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out $(CI_OUT)/top_function
-	$(MAKE) four-state
+	$(MAKE) four-state engine-bench engine-faults proofs proof-faults
 
 # The tile to GDS and views, with its checks
 ci-tile:
@@ -147,7 +150,8 @@ signoff-runs:
 
 signoff-checks:
 	status=0; \
-	for check in tile-check top-check four-state scan-shift-tile scan-shift-top vt-share measure; do \
+	for check in tile-check top-check four-state scan-shift-tile scan-shift-top vt-share measure \
+	    engine-bench engine-faults proofs proof-faults; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

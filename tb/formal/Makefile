@@ -7,13 +7,11 @@ ROOT  := ../..
 BUILD := $(ROOT)/build/formal
 SBY   ?= sby
 
+.DELETE_ON_ERROR:
+
 .PHONY: all proofs faults engine tile column engine-fault tile-fault column-fault clean
 
 all: proofs faults
-
-proofs: engine tile column
-
-faults: engine-fault tile-fault column-fault
 
 # ------------------------------------------------------------------------------
 # Mutated copies
@@ -26,9 +24,10 @@ $(BUILD)/dei_tile_mutant.sv: $(ROOT)/rtl/tile/dei_tile.sv
 	sed -e 's/^module dei_tile$$/module dei_tile_mutant/' \
 	    -e "s/slot_enable\[s\] = weight_load && (weight_slot == SLOT_W'(s));/slot_enable[s] = 1'b1 \&\& (weight_slot == SLOT_W'(s));/" \
 	    $< > $@
-	grep -q "^module dei_tile_mutant$$" $@
-	grep -q "slot_enable\[s\] = 1'b1 && (weight_slot" $@
-	test $$(diff $< $@ | grep -c '^>') -eq 2
+	@grep -q "^module dei_tile_mutant$$" $@ \
+	 && grep -q "slot_enable\[s\] = 1'b1 && (weight_slot" $@ \
+	 && test $$(diff $< $@ | grep -c '^>') -eq 2 \
+	 || { echo "FORMAL COPY FAIL: $(@F) does not hold exactly its change"; exit 1; }
 
 # Every load writes every slot
 $(BUILD)/dei_tile_fault.sv: $(ROOT)/rtl/tile/dei_tile.sv
@@ -36,24 +35,27 @@ $(BUILD)/dei_tile_fault.sv: $(ROOT)/rtl/tile/dei_tile.sv
 	sed -e 's/^module dei_tile$$/module dei_tile_mutant/' \
 	    -e "s/slot_enable\[s\] = weight_load && (weight_slot == SLOT_W'(s));/slot_enable[s] = weight_load \&\& 1'b1;/" \
 	    $< > $@
-	grep -q "^module dei_tile_mutant$$" $@
-	grep -q "slot_enable\[s\] = weight_load && 1'b1;" $@
-	test $$(diff $< $@ | grep -c '^>') -eq 2
+	@grep -q "^module dei_tile_mutant$$" $@ \
+	 && grep -q "slot_enable\[s\] = weight_load && 1'b1;" $@ \
+	 && test $$(diff $< $@ | grep -c '^>') -eq 2 \
+	 || { echo "FORMAL COPY FAIL: $(@F) does not hold exactly its change"; exit 1; }
 
 # E1 loads one slot fewer than it reads
 $(BUILD)/dei_sequencer_fault.sv: $(ROOT)/rtl/top/dei_sequencer.sv
 	mkdir -p $(BUILD)
 	sed -e "s/SEG_E1:    return 5'd9;/SEG_E1:    return 5'd8;/" $< > $@
-	grep -q "SEG_E1:    return 5'd8;" $@
-	test $$(diff $< $@ | grep -c '^>') -eq 1
+	@grep -q "SEG_E1:    return 5'd8;" $@ \
+	 && test $$(diff $< $@ | grep -c '^>') -eq 1 \
+	 || { echo "FORMAL COPY FAIL: $(@F) does not hold exactly its change"; exit 1; }
 
 # Products add their old value. The copy keeps the module name, because it
 # stands in for the column in both places.
 $(BUILD)/column/dei_tile_column_fault.sv: $(ROOT)/rtl/tile/dei_tile_column.sv
 	mkdir -p $(@D)
 	sed -e 's/product\[i\] <= \$$signed(activation/product[i] <= product[i] + $$signed(activation/' $< > $@
-	grep -q 'product\[i\] <= product\[i\] + \$$signed(activation\[8\*i +: 8\]) \* \$$signed(selected' $@
-	test $$(diff $< $@ | grep -c '^>') -eq 1
+	@grep -q 'product\[i\] <= product\[i\] + \$$signed(activation\[8\*i +: 8\]) \* \$$signed(selected' $@ \
+	 && test $$(diff $< $@ | grep -c '^>') -eq 1 \
+	 || { echo "FORMAL COPY FAIL: $(@F) does not hold exactly its change"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Runs
@@ -62,36 +64,44 @@ $(BUILD)/column/dei_tile_column_fault.sv: $(ROOT)/rtl/tile/dei_tile_column.sv
 # A proof passes only on the solver's PASS, and a fault only on its FAIL, so
 # an error or a time-out fails either way. A prove run of the induction
 # engine takes two processes.
-JOBS ?= 2
+JOBS  := 2
 
-define sby_run
-	$(SBY) -f -j $(JOBS) --prefix $(BUILD)/$(1) $(1).sby $(2) > $(BUILD)/$(1)_$(2).log 2>&1 || true
-	tail -n 1 $(BUILD)/$(1)_$(2).log
-	grep -q "^$(3)" $(BUILD)/$(1)_$(2)/status
+# Seconds for one task, above the 2,400 s that engine_tile_ports.sby sets
+TASK_LIMIT ?= 3000
 
-endef
+PROVE = BUILD=$(BUILD) SBY=$(SBY) JOBS=$(JOBS) PROOF_TIME_LIMIT=$(TASK_LIMIT) ./prove.sh
 
-TILE_TASKS := slot0 slot1 slot2 slot3 read0 read1 read2 read3 output
+ENGINE_PROOFS := engine_tile_ports:held
+TILE_PROOFS   := $(addprefix tile_slot_check:,slot0 slot1 slot2 slot3 read0 read1 read2 read3 output)
+COLUMN_PROOFS := column_pipe_check:sums
+FAULT_RUNS    := engine_tile_ports:fault tile_slot_check:fault column_pipe_check:fault
 
-engine: $(BUILD)/dei_sequencer_fault.sv
-	$(call sby_run,engine_tile_ports,held,PASS)
+COPIES := $(BUILD)/dei_tile_mutant.sv $(BUILD)/dei_tile_fault.sv $(BUILD)/dei_sequencer_fault.sv \
+          $(BUILD)/column/dei_tile_column_fault.sv
 
-engine-fault: $(BUILD)/dei_sequencer_fault.sv
-	$(call sby_run,engine_tile_ports,fault,FAIL)
+proofs: $(COPIES)
+	@$(PROVE) PROOFS PASS $(ENGINE_PROOFS) $(TILE_PROOFS) $(COLUMN_PROOFS)
 
-tile: $(BUILD)/dei_tile_mutant.sv $(BUILD)/dei_tile_fault.sv
-	$(foreach task,$(TILE_TASKS),$(call sby_run,tile_slot_check,$(task),PASS))
+faults: $(COPIES)
+	@$(PROVE) "PROOF FAULTS" FAIL $(FAULT_RUNS)
 
-tile-fault: $(BUILD)/dei_tile_mutant.sv $(BUILD)/dei_tile_fault.sv
-	$(call sby_run,tile_slot_check,fault,FAIL)
+engine: $(COPIES)
+	@$(PROVE) PROOFS PASS $(ENGINE_PROOFS)
 
-column: BUILD := $(BUILD)/column
-column: $(BUILD)/column/dei_tile_column_fault.sv
-	$(call sby_run,column_pipe_check,sums,PASS)
+tile: $(COPIES)
+	@$(PROVE) PROOFS PASS $(TILE_PROOFS)
 
-column-fault: BUILD := $(BUILD)/column
-column-fault: $(BUILD)/column/dei_tile_column_fault.sv
-	$(call sby_run,column_pipe_check,fault,FAIL)
+column: $(COPIES)
+	@$(PROVE) PROOFS PASS $(COLUMN_PROOFS)
+
+engine-fault: $(COPIES)
+	@$(PROVE) "PROOF FAULTS" FAIL engine_tile_ports:fault
+
+tile-fault: $(COPIES)
+	@$(PROVE) "PROOF FAULTS" FAIL tile_slot_check:fault
+
+column-fault: $(COPIES)
+	@$(PROVE) "PROOF FAULTS" FAIL column_pipe_check:fault
 
 clean:
 	rm -rf $(BUILD)

@@ -128,27 +128,33 @@ The test command, which CI runs from a clean clone, is
 
     bash .ci/run
 
-It runs `make ci`: the reference model's checks, the sign-off command's lock,
-design, bench, coverage and mutant checks at both levels, the four-state
-reset check, the tile's flow to GDS and views, and the top's flow to GDS,
-each with its floorplan, slack, router, early sign-off, equivalence and scan
-shift checks, and the SLVT share across the hierarchy. `make help` lists the
-stages, and each stage keeps its database under `build/` and is redone only
-when the content of its inputs changes. `make signoff` builds every level and
-runs the whole sign-off of each beside the project's own checks, and `make
+It runs `make ci`: the reference model's checks, the sign-off command's
+lock, design, bench, coverage and mutant checks at both levels, the
+four-state reset check, the engine bench and the proofs with their faults,
+the tile's flow to GDS and views, and the top's flow to GDS, each with its
+floorplan, slack, router, early sign-off, equivalence and scan shift checks,
+and the SLVT share across the hierarchy. `make help` lists the stages, and
+each stage keeps its database under `build/` and is redone only when the
+content of its inputs changes. `make signoff` builds every level and runs
+the whole sign-off of each beside the project's own checks, and `make
 signoff SIGNOFF_FLAGS=--release` makes both sign-off runs release runs. What
 is still open is listed, with its figure, in `signoff/pending`. `make
 measure` runs the clock insertion, flat timing and idle power measurements,
-`make handoff` writes the hand-off views of both levels into `build/handoff/`
-with a manifest, and `make handoff-check` checks them. `runs/signoff.csv`
-holds the figures that `signoff run --record` wrote for the sign-off's
-record check.
+`make handoff` writes the hand-off views of both levels into
+`build/handoff/` with a manifest, and `make handoff-check` checks them.
+`make engine-bench`, `make engine-faults`, `make proofs` and `make
+proof-faults` run the engine bench, its faults, the proofs of `tb/formal/`
+and their faults, each after a check of its tools (`tb/README.rst`, Running
+the checks), and `make signoff` runs them among its own checks.
+`runs/signoff.csv` holds the figures that `signoff run --record` wrote for
+the sign-off's record check.
 
 The project needs the installed synthesis, layout, simulation and
 equivalence tools (their versions and the step each runs are in
-`tools/README.rst`), OpenROAD, OpenSTA, KLayout, Verilator, Python 3 with NumPy, the
-ASAP7 platform of OpenROAD-flow-scripts, and the `signoff` command, which is
-the project's sign-off.
+`tools/README.rst`), OpenROAD, OpenSTA, KLayout, Verilator, SymbiYosys,
+Yosys with `read_slang`, Yices and Z3, Python 3 with NumPy, the ASAP7
+platform of OpenROAD-flow-scripts, and the `signoff` command, which is the
+project's sign-off.
 
 ## Contents
 

@@ -22,16 +22,21 @@ INSTALL_TOOLS := tb/install_tools.sh
 # Engine bench and its faults
 # ------------------------------------------------------------------------------
 
-# The case of seed 1, for one tile. The limits are in seconds, for the bench
+# The case of seed 1. The limits are in seconds, for each run of the bench
 # and for all the faults together.
 ENGINE_OUT          := $(BUILD)/engine
 ENGINE_SEED         := 1
 ENGINE_BENCH_LIMIT  ?= 120
 ENGINE_FAULTS_LIMIT ?= 900
 
+# Core resets of one to three cycles (AT:LENGTH:SEGMENT) in E1's reads, H1's
+# merges and D1's reads of set S. Two tiles follow each, and a run fails
+# unless the reset falls in the segment given.
+ENGINE_RESETS       ?= 1500:1:E1 3800:2:H1_P1 5000:3:D1
+
 engine-bench:
 	@$(INSTALL_TOOLS) "ENGINE BENCH" $(ENGINE_OUT)/bench/install.log $(ENGINE_TOOLS)
-	@ENGINE_TIME_LIMIT=$(ENGINE_BENCH_LIMIT) tb/engine/run_bench.sh $(ENGINE_OUT)/bench $(ENGINE_SEED) \
+	@ENGINE_TIME_LIMIT=$(ENGINE_BENCH_LIMIT) ENGINE_RESETS="$(ENGINE_RESETS)" tb/engine/run_bench.sh $(ENGINE_OUT)/bench $(ENGINE_SEED) \
 	    $(call unit_sim,tb/engine/files.f,tb_engine)
 
 # Every fault of tb/engine/mutate.py must fail the bench at its own check

@@ -76,6 +76,38 @@ MUTATIONS = [
      "go = f0_seen && load_seen && !out_window;",
      "go = f0_seen && load_seen;",
      r"writes set S while the output unit holds it", "+tiles=3 +out_cycles=900"),
+    # Only the read check sees a leaked A word, because no layer reads A beside B or S
+    ("a-any-reader", "rtl/top/dei_bank.sv",
+     "(macro_a & {ACT_W{read_a[1][i]}})",
+     "(macro_a & {ACT_W{|read_a[1]}})",
+     r"bank \d+ reader \d+"),
+    # A leaked B word also spoils the S word that a neighbour reads beside it
+    ("b-any-reader", "rtl/top/dei_bank.sv",
+     "(macro_b & {ACT_W{read_b[1][i]}})",
+     "(macro_b & {ACT_W{|read_b[1]}})",
+     r"bank \d+ reader \d+"),
+    # A leaked S word also spoils the B word that a neighbour reads beside it
+    ("s-any-reader", "rtl/top/dei_bank.sv",
+     "(macro_s & {ACT_W{read_s[1][i]}})",
+     "(macro_s & {ACT_W{|read_s[1]}})",
+     r"bank \d+ reader \d+"),
+    # Each reader's set is taken a cycle before the macro's word arrives
+    ("select-early", "rtl/top/dei_bank.sv",
+     "read_a[1][i]}})\n                | (macro_b & {ACT_W{read_b[1][i]}})\n"
+     "                | (macro_s & {ACT_W{read_s[1][i]}})",
+     "read_a[0][i]}})\n                | (macro_b & {ACT_W{read_b[0][i]}})\n"
+     "                | (macro_s & {ACT_W{read_s[0][i]}})",
+     r"bank \d+ reader \d+"),
+    # Pass 0 leaves the high half of the B word at zero, so the merge loses its word
+    ("merge-high-half", "rtl/top/dei_bank.sv",
+     "merge_data <= macro_b[ACT_W/2-1:0];",
+     "merge_data <= macro_b[ACT_W-1:ACT_W/2];",
+     r"bank \d+ merge word \d+"),
+    # Band k is reader 2-i of band k+i-1's bank, not reader i
+    ("reader-swapped", "rtl/top/dei_engine.sv",
+     "near[i]         = rdata[k+i-1][2-i];",
+     "near[i]         = rdata[k+i-1][i];",
+     r"feeder \d+ neighbour \d+"),
 ]
 
 

@@ -5,6 +5,7 @@
 
 module tb_engine;
   import dei_pkg::*;
+  import dei_engine_pkg::*;
 
   // 1 runs the tile RTL, 0 the behavioural model
   parameter bit RTL_TILE    = 1'b0;
@@ -250,11 +251,13 @@ module tb_engine;
     end
   end
 
+  // Nothing is counted on an edge with the core in reset, so that restart()
+  // at the end of a reset of one or two cycles meets no count still in flight
   always @(posedge clk) begin
     check_delay[0] <= rst_n ? check_now : '0;
-    check_delay[1] <= check_delay[0];
+    check_delay[1] <= rst_n ? check_delay[0] : '0;
     for (int i = 0; i < IMAGES; i++) begin
-      if (check_delay[1][i]) begin
+      if (rst_n && check_delay[1][i]) begin
         checks[i] <= checks[i] + 1;
       end
     end
@@ -264,7 +267,7 @@ module tb_engine;
     always @(posedge clk) begin
       logic [ACT_W-1:0] word;
       for (int i = 0; i < IMAGES; i++) begin
-        if (check_delay[1][i]) begin
+        if (rst_n && check_delay[1][i]) begin
           for (int a = 0; a < 256; a++) begin
             if (written(i, k, a)) begin
               case (i)
@@ -342,6 +345,132 @@ module tb_engine;
   end
 
   // ==========================================================================
+  // Bank reads at each reader
+  // ==========================================================================
+
+  // Reader r of bank k is the feeder of band k+r-1, reading with direction
+  // bit 2-r. The expected word is taken from the macro's memory on the edge
+  // where the macro reads it, and compared in cycle 3 after the port, when
+  // the feeder picks from it. A reader that asked for nothing must see zero.
+  int   read_words   [BANDS][3];
+  int   read_errors  [BANDS][3];
+  int   merge_words  [BANDS];
+  int   merge_errors [BANDS];
+  logic reads_on = 1'b0;
+
+  // From the first release of the core reset on, through later resets
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reads_on <= 1'b1;
+    end
+  end
+
+  function automatic string read_text(input logic [2:0] asked, input logic [7:0] addr,
+                                      input logic [ACT_W-1:0] word);
+    if (asked[SET_A]) begin
+      return $sformatf("macro A word %0d %016x", addr, word);
+    end else if (asked[SET_B]) begin
+      return $sformatf("macro B word %0d %016x", addr, word);
+    end else if (asked[SET_S]) begin
+      return $sformatf("macro S word %0d %016x", addr[6:0], word);
+    end
+    return "no read";
+  endfunction
+
+  for (genvar k = 0; k < BANDS; k++) begin : g_read
+    for (genvar r = 0; r < 3; r++) begin : g_reader
+      localparam int FEEDER = k + r - 1;
+
+      logic [2:0]       asked;
+      logic [7:0]       addr;
+      logic [ACT_W-1:0] feeder_word;
+      logic [2:0]       asked_q [1:3];
+      logic [7:0]       addr_q  [1:3];
+      logic [ACT_W-1:0] word_q  [2:3];
+      logic [ACT_W-1:0] bank_word;
+
+      if (FEEDER >= 0 && FEEDER < BANDS) begin : g_feeder
+        assign asked       = (u_engine.rd_en[FEEDER] && u_engine.rd_dir[FEEDER][2-r])
+                           ? u_engine.rd_set[FEEDER] : 3'b000;
+        assign addr        = u_engine.rd_addr[FEEDER];
+        assign feeder_word = u_engine.u_band[FEEDER].u_feeder.rdata[2-r];
+      end else begin : g_edge
+        assign asked       = 3'b000;
+        assign addr        = 8'd0;
+        assign feeder_word = '0;
+      end
+
+      assign bank_word = u_engine.u_band[k].u_bank.rdata[r];
+
+      always @(posedge clk) begin
+        asked_q[1] <= asked;
+        addr_q[1]  <= addr;
+        for (int n = 2; n <= 3; n++) begin
+          asked_q[n] <= asked_q[n-1];
+          addr_q[n]  <= addr_q[n-1];
+        end
+
+        // Macro read
+        if (asked_q[1][SET_A]) begin
+          word_q[2] <= u_engine.u_band[k].u_bank.u_bank_a.u_macro.mem[addr_q[1]];
+        end else if (asked_q[1][SET_B]) begin
+          word_q[2] <= u_engine.u_band[k].u_bank.u_bank_b.u_macro.mem[addr_q[1]];
+        end else if (asked_q[1][SET_S]) begin
+          word_q[2] <= u_engine.u_band[k].u_bank.u_bank_s.u_macro.mem[addr_q[1][6:0]];
+        end else begin
+          word_q[2] <= '0;
+        end
+        word_q[3] <= word_q[2];
+
+        // Bank's register and the feeder's input
+        if (reads_on && !$isunknown(asked_q[3])) begin
+          if (asked_q[3] != 3'b000) begin
+            read_words[k][r] = read_words[k][r] + 1;
+          end
+          if (bank_word !== word_q[3] || feeder_word !== word_q[3]) begin
+            read_errors[k][r] = read_errors[k][r] + 1;
+            if (read_errors[k][r] <= 3 && bank_word !== word_q[3]) begin
+              $error("bank %0d reader %0d: %016x, %s", k, r, bank_word,
+                     read_text(asked_q[3], addr_q[3], word_q[3]));
+            end
+            if (read_errors[k][r] <= 3 && feeder_word !== word_q[3]) begin
+              $error("feeder %0d neighbour %0d: %016x, %s", FEEDER, 2 - r, feeder_word,
+                     read_text(asked_q[3], addr_q[3], word_q[3]));
+            end
+          end
+        end
+      end
+    end
+
+    // Own feeder's H1 merge read, the low half of the B word
+    logic               merge_q      [1:3];
+    logic [7:0]         merge_addr_q [1:3];
+    logic [ACT_W/2-1:0] merge_word_q [2:3];
+
+    always @(posedge clk) begin
+      merge_q[1]      <= u_engine.mr_b[k];
+      merge_addr_q[1] <= u_engine.wr_addr[k];
+      for (int n = 2; n <= 3; n++) begin
+        merge_q[n]      <= merge_q[n-1];
+        merge_addr_q[n] <= merge_addr_q[n-1];
+      end
+      merge_word_q[2] <= u_engine.u_band[k].u_bank.u_bank_b.u_macro.mem[merge_addr_q[1]][ACT_W/2-1:0];
+      merge_word_q[3] <= merge_word_q[2];
+
+      if (reads_on && merge_q[3] === 1'b1) begin
+        merge_words[k] = merge_words[k] + 1;
+        if (u_engine.u_band[k].u_bank.merge_data !== merge_word_q[3]) begin
+          merge_errors[k] = merge_errors[k] + 1;
+          if (merge_errors[k] <= 3) begin
+            $error("bank %0d merge word %0d: %08x, B word low half %08x", k, merge_addr_q[3],
+                   u_engine.u_band[k].u_bank.merge_data, merge_word_q[3]);
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Control and window stand-ins
   // ==========================================================================
 
@@ -396,18 +525,22 @@ module tb_engine;
   string  case_dir;
   int     tiles;
   int     reset_at;
+  int     reset_len;
   int     taken;
   int     done_count;
   longint take_cycle [$];
   longint done_cycle [$];
   longint now;
+  string  reset_segment;
+  string  segment_name [6] = '{"E1", "DN", "H1_P0", "H1_P1", "D1", "HEAD"};
   logic   busy_held;
   int     early_writes;
   int     held_s_writes;
 
+  // Windows and tiles are counted only out of reset, as the image checks are
   always @(posedge clk) begin
     now <= now + 1;
-    if (win_take) begin
+    if (rst_n && win_take) begin
       take_cycle.push_back(now);
       taken    <= taken + 1;
       win_buf  <= !win_buf;
@@ -416,7 +549,7 @@ module tb_engine;
         win_ready <= 1'b0;
       end
     end
-    if (tile_done) begin
+    if (rst_n && tile_done) begin
       done_cycle.push_back(now);
       done_count <= done_count + 1;
     end
@@ -451,6 +584,9 @@ module tb_engine;
   initial begin
     int failures;
     int period;
+    int reads;
+    int merges;
+    int read_wrong;
 
     if (!$value$plusargs("case=%s", case_dir)) begin
       $fatal(1, "no +case=FOLDER given");
@@ -463,6 +599,12 @@ module tb_engine;
     end
     if (!$value$plusargs("reset_at=%d", reset_at)) begin
       reset_at = 0;
+    end
+    if (!$value$plusargs("reset_len=%d", reset_len)) begin
+      reset_len = 40;
+    end
+    if (reset_len < 1) begin
+      $fatal(1, "+reset_len=%0d, at least 1 cycle needed", reset_len);
     end
     for (int i = 0; i < IMAGES; i++) begin
       for (int n = 0; n < BANDS * 256; n++) begin
@@ -484,7 +626,13 @@ module tb_engine;
     out_mismatches = 0;
     restart();
     for (int k = 0; k < BANDS; k++) begin
-      mismatches[k] = 0;
+      mismatches[k]   = 0;
+      merge_words[k]  = 0;
+      merge_errors[k] = 0;
+      for (int r = 0; r < 3; r++) begin
+        read_words[k][r]  = 0;
+        read_errors[k][r] = 0;
+      end
     end
     rst_n      = 1'b0;
     win_ready  = 1'b0;
@@ -522,12 +670,13 @@ module tb_engine;
       // Core reset inside the first tile: it is dropped, the rest run
       if (reset_at > 0) begin
         wait (now >= reset_at);
+        reset_segment = segment_name[u_engine.u_sequencer.seg];
         rst_n <= 1'b0;
-        repeat (40) @(posedge clk);
+        repeat (reset_len) @(posedge clk);
         restart();
         win_ready <= 1'b1;
         rst_n     <= 1'b1;
-        $display("core reset from %0d to %0d", reset_at, now);
+        $display("core reset from %0d to %0d, in segment %s", reset_at, now, reset_segment);
       end
     join
 
@@ -559,6 +708,22 @@ module tb_engine;
       failures++;
     end
     failures += held_s_writes;
+    reads      = 0;
+    merges     = 0;
+    read_wrong = 0;
+    for (int k = 0; k < BANDS; k++) begin
+      merges     += merge_words[k];
+      read_wrong += merge_errors[k];
+      for (int r = 0; r < 3; r++) begin
+        reads      += read_words[k][r];
+        read_wrong += read_errors[k][r];
+      end
+    end
+    if (reads == 0 || merges == 0) begin
+      $error("%0d bank reads and %0d merge reads seen at the readers", reads, merges);
+      failures++;
+    end
+    failures += read_wrong;
     if (early_writes != 0) begin
       $error("%0d weight writes taken while busy", early_writes);
       failures++;
@@ -571,6 +736,8 @@ module tb_engine;
       period = int'(take_cycle[t] - take_cycle[t-1]);
       $display("FIGURE tile_cycles %0d (tile %0d after tile %0d)", period, t, t - 1);
     end
+    $display("%0d bank reads and %0d merge reads checked at their readers, %0d wrong", reads,
+             merges, read_wrong);
     $display("%0d weight words written, %0d bank mismatches, %0d S read mismatches",
              weight_words, failures - out_mismatches, out_mismatches);
     if (failures == 0) begin

@@ -141,3 +141,104 @@ the test or run that covers it. Bench runs are named by their plusargs
        rotated order.
      - Bank-schedule check of the reference model; RTL assertion of one
        request per bank per cycle.
+
+Bank read select
+================
+
+The bank read select came after the review above: each bank registers, for
+each of its three readers, only the macro word that the reader asked for,
+the macro wrappers lose their read register, and each feeder picks among
+three words in place of nine. It was reviewed by working the cases of the
+table through the specification's bank layout, feeder and schedule sections
+and the RTL, and by running the engine bench against the RTL before and after
+the change with the per-cycle traces of every band compared. The engine
+bench ran one, two and three tiles, and 48 core resets at 12 points of E1,
+DN, H1, D1 and HEAD, each of 1, 2, 3 and 40 cycles. A directed bench of one
+bank and a scoreboard of every reader's word (about 58,600 reads and 197,000
+cycles without a read) ran beside it. The traces of the old and the new RTL
+were equal in every run, and the scoreboard found no error.
+
+The table gives each case, with its result. Only B8 failed, and the change
+did not cause it: the RTL before the change fired the same assertions the
+same number of times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Case
+     - Severity
+     - Result, and fix or reason for none
+     - Covered by
+   * - B1
+     - Two readers ask one bank in the same cycle, on different macros (D1
+       puts bands k and k + 1 on B and S of one bank 768 times a tile).
+     - none
+     - Each macro has its own address and enable, and each reader's
+       register takes the word of its own delayed select.
+     - ``test=workload``; engine bench (D1); engine faults that let any
+       reader's B or S request select the macro for every reader.
+   * - B2
+     - Two readers ask the same macro of one bank in the same cycle.
+     - none
+     - The addresses would be ORed, as before the change. The schedule never
+       does it.
+     - Bank-schedule check of the reference model; RTL assertion of one
+       request per macro per cycle in every bench run (R1).
+   * - B3
+     - Band 0 has no reader below it and band 7 none above it.
+     - none
+     - The engine ties an absent reader's request and word to zero. Its
+       select registers stay at zero, and synthesis drops its read register.
+       The feeder sends band 0 down or band 7 up only on a padded tap,
+       without a read.
+     - Engine bench; the scoreboard counted no request to an absent band.
+   * - B4
+     - A core reset while a read is in flight.
+     - none
+     - The select registers shift every cycle and hold nothing older than
+       two cycles. The feeder's pick registers are reset, so a word that
+       arrives during or after the reset is never picked.
+     - Engine bench with core resets of 1 to 40 cycles (``make
+       engine-bench`` runs three short ones).
+   * - B5
+     - The first read after a reset.
+     - none
+     - Requests are gated by the feeder's reset read enable, and the first
+       pick follows the first request by the same three cycles.
+     - Engine bench; the directed bank bench of the review.
+   * - B6
+     - An S read of the output unit during a weight load, and an S read
+       beside a reader's B read.
+     - none
+     - The output unit's S read never enters the readers' selects, and
+       ``rdata_s`` is registered apart.
+     - ``test=workload``; engine bench (output unit's S reads overlap the
+       next tile's E1 weight load).
+   * - B7
+     - The macro's output, no longer registered in the wrapper, sampled
+       later than one cycle after the read.
+     - none
+     - Only the bank's reader registers, ``rdata_s`` and ``merge_data``
+       sample it, each at the edge after the macro's read edge.
+     - Engine fault that moves the select one cycle early; engine fault
+       that takes the merge word from the high half.
+   * - B8
+     - A core reset of 1 to 3 cycles inside the window of the feeder's
+       latency assertions.
+     - minor
+     - The assertions fired in every band, although the results were
+       right, because each looked at the reset only in the cycle N back. A
+       count of edges in a row without reset now guards each of them.
+     - ``make engine-bench`` runs of one-, two- and three-cycle core resets
+       in E1, H1 and D1.
+   * - B9
+     - A fault that lets any reader's A request select the A macro for
+       every reader.
+     - none
+     - No output changed, because no layer reads A beside another macro of
+       the same band and the feeder discards the word. The engine bench
+       missed it, so it now checks every reader's word against the macro
+       word asked for, and zero without a request.
+     - Engine bench's reader check; engine faults of the A, B and S selects.

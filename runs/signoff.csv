@@ -19,16 +19,16 @@ dei_top,bench_idle_to_ns,6284.08
 dei_top,bench_load_from_ns,6793.57
 dei_top,bench_load_to_ns,17794.4
 dei_top,bench_tile_cycles,4956
-dei_top,cell_area_um2,14400.9
+dei_top,cell_area_um2,14676.1
 dei_top,core_area_um2,150443
 dei_top,die_area_um2,152226
 dei_top,excepted_endpoints,8
 dei_top,exceptions,12
-dei_top,hold_slack_ns,0.005201
+dei_top,hold_slack_ns,0.005444
 dei_top,max_delays_ns,2.22
 dei_top,period_ns,0.74
-dei_top,power_mw,361.749
-dei_top,setup_slack_ns,0.011635
+dei_top,power_mw,362.227
+dei_top,setup_slack_ns,0.033313
 dei_top,synth_cells,52021
 dei_top,timed_endpoints,85445
-dei_top,wire_length_um,1.48033e+06
+dei_top,wire_length_um,1.47934e+06

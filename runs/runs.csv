@@ -44,3 +44,11 @@ signoff_tile_06,dei_tile,signoff,28.4,0.0,2.2,,,0,4904,73.7,26503,"whole sign-of
 signoff_top_07,dei_top,signoff,11.6,0.0,5.2,,36,0,93728,62.3,96743,"whole sign-off (make signoff SIGNOFF_FLAGS=--record) of commit 0ed75b7, layout of top_route_18; SIGNOFF PASS, own checks passed (flat timing +8.4 / +4.8 ps, insertion clk 454.5, aclk 423.0, gated branch 372.4 ps, idle power 7.3%, SLVT 17.7%)"
 signoff_tile_07,dei_tile,signoff,28.4,0.0,2.2,,,0,4904,73.7,26503,"whole sign-off (make signoff) in a clean clone of commit c5c370d built from an empty build folder; SIGNOFF PASS with the record check; tile DEF equal to tile_route_02's"
 signoff_top_08,dei_top,signoff,11.6,0.0,5.2,,36,0,93728,62.3,96743,"whole sign-off (make signoff) in a clean clone of commit c5c370d built from an empty build folder; SIGNOFF PASS with the record check (20 of 20), own checks passed; DEF equal to top_route_18's"
+top_route_19,dei_top,route,18.2,,5.5,,37,0,94003,62,,"as 18 with the root gate swapped at the clock-tree stage to the SLVT ICGx1 that clocks its tree earliest at SS; branch offsets from the port reference move 0.3 ps between SS and FF (8 ps before); receiver setup +18.2 ps at SS and hold +35.1 ps at FF in one-corner sessions"
+top_route_20,dei_top,route,1.1,,3.0,,37,0,93987,62,,"ECO stage of 19 without the input chains' repair; receiver setup +1.1 ps at SS; not kept"
+top_route_21,dei_top,route,7.6,,5.8,,35,0,94119,63,,"as 19 with the inputs' hold margin cut from 25 to 10 ps; receiver hold at FF +31.0 ps, setup +7.6 ps; not kept"
+top_route_22,dei_top,route,18.2,,5.5,,37,0,94003,62,,"as 19 with the constraints' comment on the input hold margin reworded; figures equal to 19's; layout of release 1.1"
+signoff_tile_08,dei_tile,signoff,28.4,0.0,2.2,,,0,4904,73.7,26503,"whole sign-off (make signoff SIGNOFF_FLAGS=--record) beside the top of top_route_22; SIGNOFF PASS, figures equal to the release's"
+signoff_top_09,dei_top,signoff,33.3,0.0,5.4,,37,0,94003,62.3,,"whole sign-off (make signoff SIGNOFF_FLAGS=--record) of the layout of top_route_22; SIGNOFF PASS, own checks passed (flat timing +22.7 / +4.8 ps, insertion clk 434.5, aclk 391.8, gated branch 374.5 ps, idle power 7.4%, SLVT 18.8%)"
+signoff_tile_09,dei_tile,signoff,28.4,0.0,2.2,,,0,4904,73.7,26503,"release sign-off (make signoff SIGNOFF_FLAGS=--release) in a clean clone of commit ee00d5d built from an empty build folder; SIGNOFF PASS with the record check, mutants 28 of 30 and 18 of 20 with the top's bench alone; tile DEF equal to tile_route_02's; release 1.1"
+signoff_top_10,dei_top,signoff,33.3,0.0,5.4,,37,0,94003,62.5,,"release sign-off (make signoff SIGNOFF_FLAGS=--release) in a clean clone of commit ee00d5d built from an empty build folder; SIGNOFF PASS with the record check (20 of 20), every own check passed; DEF equal to top_route_22's; make handoff and make handoff-check passed (port timing within 1.57 ps of the flat design); release 1.1"

@@ -4,13 +4,9 @@ Casiquiare-DEI hand-off tables
 
 .. sectnum::
 
-The tables below hold figures of the layouts of release 1.0, the tile of run
-tile_route_02 and the top of run top_route_13, on which both levels passed
-their release sign-off (runs signoff_tile_04 and signoff_top_05). The later
-top of run top_route_18 (sign-off run signoff_top_07) was not measured for
-these tables; its idle power ratio is 7.3% (10.42 of 142.86 mW, ``make
-measure-power`` in the same ``make signoff``), and its feeders pick among
-three words where the copies table counts nine.
+The tables below hold figures of the layouts of release 1.1, the tile of run
+tile_route_02 and the top of run top_route_22, on which both levels passed
+their release sign-off (runs signoff_tile_09 and signoff_top_10).
 
 Tile pipeline slack
 ===================
@@ -24,7 +20,9 @@ that count. The testbench's latency is unchanged at 31 cycles for H1 and
 stage.
 
 The table gives the worst setup slack of each stage. It is the output of
-``make tile-stage-slack`` on the tile of run tile_route_02.
+``make tile-stage-slack`` on the tile of run tile_route_02. The tile has not
+changed since release 1.0, so the table was not measured again for release
+1.1.
 
 ====== ============================================ ========== ==========
 Cycle  Stage                                        Registers  Slack (ps)
@@ -51,8 +49,8 @@ to its accumulator has a cycle of its own. In the routed tile the
 accumulators lie beside their columns, so the stage is a register-to-register
 hop with almost the whole period to spare. Moving part of the adder tree
 into it would lift cycle 5 (+23.3 ps) but not the tightest stage, cycle 8
-(+20.4 ps), and the tile's setup at sign-off is +28.4 ps, so the stages were
-left as they are.
+(+20.4 ps), and the tile's setup at sign-off is +28.4 ps (run
+signoff_tile_09), so the stages were left as they are.
 
 Register copies
 ===============
@@ -60,8 +58,9 @@ Register copies
 The top's registers that were copied because placed timing showed a late
 path out of them are listed, with their fanout and worst slack before and
 after, in the top-level register copies (``flow/top/duplicates.rst``). The
-slacks after come from the placement and routed layout of run top_route_13
-(``make top-copy-slack``).
+slacks after come from the final placement of release 1.1, which runs
+top_route_15 to top_route_22 share, and from the routed layout of run
+top_route_22 (``make top-copy-slack``).
 
 The tile's tap, clear and requantize controls reach all 32 multiply
 accumulates, so they are copied by design in the RTL, and no copy was added
@@ -88,7 +87,8 @@ Idle power
 The idle power is the standard cells' power in the testbench's idle run over
 that in its sustained run, both with the clock running at the root. It is
 measured by ``make measure-power`` at the typical corner on the routed
-netlists of run top_route_13, the tile's eight times. Both windows come from
+netlists of run top_route_22, the tile's eight times, in the release
+sign-off of run signoff_top_10. Both windows come from
 runs of the testbench on those netlists, with every cell as its Liberty
 function and no delays, so every pin takes its own run's activity.
 
@@ -97,9 +97,9 @@ The table gives the figures in mW.
 ============== ========= ============ =========
 Run            Top cells Eight tiles  Total
 ============== ========= ============ =========
-idle           9.59      0.90         10.49
-workload       52.65     90.03        142.68
-Idle / load    18.2%     1.0%         7.4%
+idle           9.67      0.90         10.57
+workload       53.34     90.03        143.37
+Idle / load    18.1%     1.0%         7.4%
 ============== ========= ============ =========
 
 The ratio is within the 15% of the specification. The SRAM macros are left

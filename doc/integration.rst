@@ -17,19 +17,20 @@ The clock, reset, AXI4-Lite, interrupt and test pins lie on the north edge.
 Signals route on M2 to M7 over the whole block, tiles included, and M8 and M9
 carry power only.
 
-Each figure below is given with the run that produced it. The layout of
-release 1.0 is that of run top_route_13, the routed top after its timing ECO,
-with the tile of run tile_route_02. Both levels passed their release sign-off
-on it (runs signoff_tile_04 and signoff_top_05).
+These notes describe release 1.1, commit ee00d5d. Each figure below is given
+with the run that produced it. The layout of release 1.1 is that of run
+top_route_22, the routed top after its ECO stage, with the tile of run
+tile_route_02. A clean clone of the commit, built from an empty build folder,
+passed the release sign-off of both levels (runs signoff_tile_09 and
+signoff_top_10), and its hand-off views were written and checked in the same
+clone.
 
-Later commits changed the top's RTL (each bank selects its readers' words)
-and its layout flow; their layout, run top_route_18, passed the whole
-sign-off as run signoff_top_07 with the same ports, outline, pins, clocks
-and constraints. These notes keep release 1.0's figures. The README's table
-gives the later layout's timing, insertion, drop and power beside them, and
-its hand-off views passed ``make handoff-check`` (port timing within 10 ps
-of the flat design at 30 sampled ports, LEF pins equal to the GDS at both
-levels).
+Release 1.0 is kept as commit 4a3db8e, with the top of run top_route_13 and
+the same tile. Release 1.1 has the same ports, outline, pin edges and layers,
+clocks and constraints. Its top differs in three ways. Each bank selects the word that
+each of its readers asked for, so a feeder picks among three words rather
+than nine. The root clock gate is given the SLVT cell of the clock trees.
+The ECO stage repairs the top's input chains on the routed extraction.
 
 Clocks
 ======
@@ -42,24 +43,24 @@ one ``clk`` period and have no synchronizer.
 
 The SoC balances its clock tree against the block's clock pins. The insertion
 from a pin to the registers, through the top's tree and a tile's tree, belongs
-to the block. The table gives it for run top_route_13, as measured by
+to the block. The table gives it for run top_route_22, as measured by
 ``make measure-insertion`` on the routed netlists and parasitics of the top
-and the tile. The figures are late arrivals of the rising edge with the
-constraints' derates.
+and the tile in the release sign-off (run signoff_top_10). The figures are
+late arrivals of the rising edge with the constraints' derates.
 Registers and SRAM clock pins are both counted as sinks.
 
 ================================ ========= ======== ========= ======== ========
 Clock                            SS latest SS mean  FF latest FF mean  SS limit
 ================================ ========= ======== ========= ======== ========
-``clk``, 76,153 sinks            473.8 ps  426.0 ps 306.1 ps  264.2 ps 650 ps
-``aclk``, 492 sinks              430.0 ps  429.0 ps 268.7 ps  267.6 ps 765 ps
-Gated branch, from the root gate 390.5 ps           265.8 ps           400 ps
-Latest register in a tile        447.4 ps           281.8 ps
+``clk``, 76,485 sinks            434.5 ps  386.6 ps 285.1 ps  246.4 ps 650 ps
+``aclk``, 492 sinks              391.8 ps  391.0 ps 246.5 ps  245.3 ps 765 ps
+Gated branch, from the root gate 374.5 ps           252.4 ps           400 ps
+Latest register in a tile        409.3 ps           261.3 ps
 ================================ ========= ======== ========= ======== ========
 
-The latest ``clk`` sink is a feeder register of band 6 at SS and a bank
-register of band 7 at FF, both in the top. The latest register inside a tile
-is in tile 2 at SS and in tile 5 at FF.
+The latest ``clk`` sink is a read register of band 3's bank, in the top, at
+both corners. The latest register inside a tile is in tile 1 at SS and in
+tile 4 at FF.
 
 The next table gives the skew at the crossing registers in the same run. The
 skew is the capture register's clock latency less the launch register's, over
@@ -68,10 +69,10 @@ the register paths from one clock to the other.
 ====== =========== ================ ================= ========== =========
 Corner Crossing    Launch registers Capture registers Least skew Most skew
 ====== =========== ================ ================= ========== =========
-SS     clk to aclk 6                41                +0.8 ps    +17.7 ps
-SS     aclk to clk 140              515               -43.2 ps   +7.8 ps
-FF     clk to aclk 6                41                -5.5 ps    +4.9 ps
-FF     aclk to clk 140              515               -28.7 ps   +10.9 ps
+SS     clk to aclk 7                41                -18.1 ps   +17.0 ps
+SS     aclk to clk 140              516               -19.2 ps   +15.7 ps
+FF     clk to aclk 7                41                -23.9 ps   +2.4 ps
+FF     aclk to clk 139              516               -9.4 ps    +23.7 ps
 ====== =========== ================ ================= ========== =========
 
 The constraints take the two clocks as aligned at the pins. If ``aclk``
@@ -172,17 +173,17 @@ pins and the top's cells, and a tile takes 0.5% (3.5 mV), from its M6 pins to
 its cells. The drop in the SoC up to its bumps is outside this budget.
 
 The table gives the power and drop figures with the run of each. Run
-signoff_top_05 is the release sign-off of the layout of run top_route_13, and
-run signoff_tile_04 that of the tile.
+signoff_top_10 is the release sign-off of the layout of run top_route_22, and
+run signoff_tile_09 that of the tile.
 
 =========================================== =============== ===============
 Figure                                      Value           Run
 =========================================== =============== ===============
-Full-load power at TT (``test=workload``)   363.0 mW        signoff_top_05
-Eight tiles within it, 9.615 mW each        76.9 mW         signoff_tile_04
-Current in each rail at full load, at 0.7 V 519 mA          signoff_top_05
-Static drop at the top, VDD and VSS         1.91% and 2.18% signoff_top_05
-Static drop in a tile, VDD and VSS          0.10% and 0.09% signoff_tile_04
+Full-load power at TT (``test=workload``)   362.2 mW        signoff_top_10
+Eight tiles within it, 9.615 mW each        76.9 mW         signoff_tile_09
+Current in each rail at full load, at 0.7 V 517 mA          signoff_top_10
+Static drop at the top, VDD and VSS         1.91% and 2.17% signoff_top_10
+Static drop in a tile, VDD and VSS          0.10% and 0.09% signoff_tile_09
 =========================================== =============== ===============
 
 The rail current is the full-load power divided by the TT supply. The SRAMs
@@ -191,8 +192,9 @@ which the sign-off adds a fixed figure for each macro from its limits
 (``signoff/dei_top.limits.toml``). It is 4 mW for each 256 x 64 and
 128 x 64 macro and 7 mW for each 256 x 128 macro, 138 mW for the 30. With the clock
 running and no work, the standard cells draw 7.4% of their full-load power
-(10.49 of 142.68 mW at TT, from gate-level activity of the routed netlists
-of run top_route_13, ``make measure-power``).
+(10.57 of 143.37 mW at TT, from gate-level activity of the routed netlists
+of run top_route_22, ``make measure-power`` in the release sign-off of run
+signoff_top_10).
 
 M8 and M9 carry straps of 2 um for each rail at a pitch of 6.48 um over the
 whole die, with the VDD and VSS straps 1 um apart. The M9 straps run north to
@@ -226,7 +228,8 @@ run through the tiles, two a tile, and chains 16 to 18 through the top. Chain
 c runs from ``scan_in[c]`` to ``scan_out[c]``, and all test pins lie on the
 north edge.
 
-The table gives the chains as traced on the routed netlist of run top_route_13
+The table gives the chains as traced on the routed netlist of run top_route_22
+by the scan shift check of the release sign-off of run signoff_top_10
 (``tb/scan/scan_chains.py trace``). ASAP7's scan flip-flop has only an
 inverting output, so a chain of odd length inverts its data.
 
@@ -235,15 +238,15 @@ Chain c    Path                        Clock Flip-flops Inverts
 ========== =========================== ===== ========== =======
 0, 2 to 14 chain 0 of tile c / 2       clk   3,660      no
 1, 3 to 15 chain 1 of tile (c - 1) / 2 clk   3,661      yes
-16         top                         clk   8,777      yes
-17         top                         clk   8,778      no
+16         top                         clk   8,943      yes
+17         top                         clk   8,944      no
 18         top                         aclk  492        no
 ========== =========================== ===== ========== =======
 
 In shift the tester drives ``scan_mode`` and ``scan_en`` high, and ``clk`` and
 ``aclk`` in phase at 100 MHz. ``scan_mode`` holds both synchronized resets
 inactive and opens all clock gates, whatever the reset pins do. The longest
-chain takes 8,778 cycles (87.8 us) to load. In shift all ports but the clocks
+chain takes 8,944 cycles (89.4 us) to load. In shift all ports but the clocks
 and resets have 30% of the 10 ns period (3,000 ps) outside the block, with the
 drivers and loads of section 4.
 
@@ -288,8 +291,9 @@ Its header names the sources with their checksums and the reference registers
 with their arrivals at that corner. Input checks equal the flow's. Output
 checks lose the clock reconvergence credit that the flow's check takes between
 the launching register and the reference, so they are pessimistic by up to
-about 60 ps at SS on the top (55.4 ps at SS, 35.3 ps at TT and 28.2 ps at FF
-in the hand-off of the layout of run top_route_13, and 9.5 ps on the tile).
+about 50 ps at SS on the top (49.4 ps at SS, 36.1 ps at TT and 26.1 ps at FF
+in the hand-off of release 1.1, made beside run signoff_top_10 on the layout
+of run top_route_22, and 9.5 ps on the tile).
 Each file states its largest credit. A file enters the hand-off only after a
 second session has timed the routed level on it and matched the flow's port
 slacks, the inputs equal and the outputs within the credit.
@@ -312,7 +316,7 @@ The views and figures above have the limits below.
   no electromigration limit is judged.
 * The kit has no antenna rules, and no antenna check was made.
 * DRC is judged on a sample of the die's windows as sign-off draws them, 314
-  of 1,568 in run signoff_top_05. Markers of 14 rules that the kit's stock
+  of 1,568 in run signoff_top_10. Markers of 14 rules that the kit's stock
   blocks also break are not judged.
 * The kit has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, no device was extracted, and the tiles were traced to their
@@ -320,13 +324,18 @@ The views and figures above have the limits below.
 * One set of RC rules serves the slow and the fast corner.
 * Only the shift mode is constrained. A capture cycle is timed by no mode,
   and no test patterns or fault coverage are given. The shift simulation
-  passed on the routed netlists of run top_route_13 and of the tile.
-* Flat timing (run flat_timing_01) places the port budgets against the
-  top's own registers, as the top's sign-off and views do, and holds the
-  clock gates' test enables low in the shift mode so that every register is
-  clocked. The gates' enable checks in the shift mode are therefore not
-  judged flat. Its worst figures are +11.7 ps of setup at SS and +4.8 ps of
-  hold at FF.
-* The hand-off and its checks ran on the layout of run top_route_13 (port
-  timing within 1.75 ps of the flat design, LEF pins equal to the GDS at
-  both levels).
+  passed on the routed netlists of run top_route_22 and of the tile, in the
+  release sign-off of run signoff_top_10.
+* Flat timing (``make measure-timing`` in the release sign-off of run
+  signoff_top_10) places the port budgets against the top's own registers,
+  as the top's sign-off and views do, and holds the clock gates' test
+  enables low in the shift mode so that every register is clocked. The
+  gates' enable checks in the shift mode are therefore not judged flat. Its
+  worst figures are +22.7 ps of setup at SS and +4.8 ps of hold at FF, and
+  +45.8 ps of setup and +31.3 ps of hold on the paths across the tiles'
+  edges.
+* The hand-off and its checks ran in the clone of the release sign-off (runs
+  signoff_tile_09 and signoff_top_10), on the layouts of runs top_route_22
+  and tile_route_02. The port timing of the top's SS view lay within 1.57 ps
+  of the flat design at the 30 sampled ports, and the LEF pins equal the GDS
+  at both levels.

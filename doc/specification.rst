@@ -280,13 +280,16 @@ The following exceptions keep one read per bank per cycle.
 The bank schedule of every cycle is checked by the reference model, and the
 RTL asserts one access per bank per cycle.
 
-Each bank registers its read data once for each of its three readers, the
-feeders of bands k - 1, k and k + 1: the word of the macro that the reader
-asked for two cycles before, or zero. A band boundary then carries one 64-bit
-word each way, where the registers of all three macros would put 384 wires of
-read data across it, and each feeder picks among three words, one a band.
-The output unit's S word and the low half of the B word, which the own
-feeder merges in H1, have registers of their own.
+Each bank has one read register for each of its three readers, the feeders
+of bands k - 1, k and k + 1. The register takes only the word that its
+reader asked for two cycles before, from the macro of the set that was read,
+or zero when that reader read nothing from the bank. A band boundary then
+carries one 64-bit word each way, where the words of all three macros would
+put 384 wires of read data across it, and each feeder picks among three
+words, one a band. The output unit's S word and the low half of the B word,
+which the own feeder merges in H1, have read registers of their own. The
+wrappers of the A, B and S macros register the macro's inputs alone and have
+no read register.
 
 Results
 -------
@@ -400,6 +403,12 @@ so that they equal the originals in every cycle, and they sit beside the
 gate. The video input receiver,
 the window buffers, the output unit and the control unit stay clocked. Each
 tile gates the clock of each weight slot by its load enable.
+
+The root gate is the kit's integrated clock gate. The RTL instantiates the
+regular-Vt ``ICGx1``, and the layout flow gives the gate the threshold
+voltage of the clock trees' buffers and the drive that clocks its tree
+earliest at the slow corner, which is the SLVT ``ICGx1`` in the built top.
+The gate's delay then scales between corners as the trees' does.
 
 The clock trees are held to the limits below, at the slow corner with the
 constraints' derates, from the clock port to every register and SRAM clock

@@ -22,12 +22,15 @@ check passed: SIGNOFF PASS for `dei_tile` (run signoff_tile_09) and for
 `dei_top` (run signoff_top_10), with the record check against
 `runs/signoff.csv`, and the floorplan, four-state, scan shift, SLVT, clock
 insertion, flat timing, idle power, engine bench, engine fault and proof
-checks. `make handoff` and `make handoff-check` ran in the same clone and
-passed. The clean build's routed layouts have the same DEF and netlist
+checks. The lock check had no locked files beside the clone and was not
+applicable there; it passed on the same layouts in the record sign-off
+before it (runs signoff_tile_08 and signoff_top_09). `make handoff` and
+`make handoff-check` ran in the same clone and passed. The clean build's routed layouts have the same DEF and netlist
 checksums as runs tile_route_02 and top_route_22. Release 1.1 is the
 hand-off that `doc/handoff.rst` and `doc/integration.rst` describe. The
-commits after ee00d5d change documents and run records, and nothing that the
-build or the sign-off reads.
+commits after ee00d5d change documents, run records and the wording of the
+open item in `signoff/pending`, and nothing that the build reads or that the
+sign-off judges.
 
 Against release 1.0 the tile is unchanged, and the top differs in three
 ways. Each bank registers, for each of its three readers, only the word that
@@ -55,7 +58,7 @@ insertion figures are flat at SS (`make measure-insertion`).
 | Routed wire | 1.67 m | signoff_top_05 | 1.48 m | signoff_top_10 |
 | Standard-cell area | 15,355 um2 | signoff_top_05 | 14,676 um2 | signoff_top_10 |
 | Idle over full-load power | 7.4% (10.49 of 142.68 mW) | signoff_top_05 | 7.4% (10.57 of 143.37 mW) | signoff_top_10 |
-| Top scan chains 16, 17 and 18 | 8,777, 8,778 and 492 flops | signoff_top_05 | 8,943, 8,944 and 492 flops | signoff_top_10 |
+| Top scan chains 16, 17 and 18 | 8,777, 8,778 and 492 flops | top_route_13 | 8,943, 8,944 and 492 flops | top_route_22 |
 
 ## Release 1.0
 

@@ -24,7 +24,9 @@ check passed: SIGNOFF PASS for `dei_tile` (run signoff_tile_09) and for
 insertion, flat timing, idle power, engine bench, engine fault and proof
 checks. The lock check had no locked files beside the clone and was not
 applicable there; it passed on the same layouts in the record sign-off
-before it (runs signoff_tile_08 and signoff_top_09). `make handoff` and
+before it (runs signoff_tile_08 and signoff_top_09), and again on a clone of
+ee00d5d placed beside the locked files (`signoff run --only lock`, both
+levels). `make handoff` and
 `make handoff-check` ran in the same clone and passed. The clean build's routed layouts have the same DEF and netlist
 checksums as runs tile_route_02 and top_route_22. Release 1.1 is the
 hand-off that `doc/handoff.rst` and `doc/integration.rst` describe. The

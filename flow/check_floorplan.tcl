@@ -306,6 +306,183 @@ if {[catch {
       "[llength $crowded] of [llength $macros] with cells inside [lrange $crowded 0 2]"
   }
 
+  # ----------------------------------------------------------------------------
+  # Spare cells
+  # ----------------------------------------------------------------------------
+
+  # Clusters are named spare_cNN. Each spare flop's branch is traced from its
+  # clock pin through buffers to a port, or to a clock gate (gclk).
+  if {[info exists spare_clusters]} {
+    proc spare_branch {iterm} {
+      set net [$iterm getNet]
+      for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+          return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+          }
+        }
+        if {$driver eq ""} {
+          return open
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+          return gclk
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+          return open
+        }
+        set net [$input getNet]
+      }
+      return open
+    }
+
+    set clusters   [dict create]
+    set masters    [dict create]
+    set loose      {}
+    set spare_area 0.0
+    set cell_area  0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      set name   [$inst getName]
+      if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP}
+          && ![string match DECAP* [$master getName]] && ![string match TAPCELL* [$master getName]]} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+      }
+      if {![regexp {^(spare_c[0-9]+)_} $name -> cluster]} {
+        continue
+      }
+      set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+      dict lappend clusters $cluster $inst
+      dict incr masters [$master getName]
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend loose $name
+      }
+      if {[string match SDFH* [$master getName]]} {
+        set tie_ok [string match spare_c*_tie_lo [[[$inst findITerm D] getNet] getName]]
+        set linked [expr {!$spare_chained || ([[$inst findITerm SI] getNet] ne "NULL" && [[$inst findITerm QN] getNet] ne "NULL")}]
+        if {!$tie_ok || !$linked} {
+          lappend loose "$name (D or chain)"
+        }
+      } elseif {![string match *_tie $name]} {
+        foreach iterm [$inst getITerms] {
+          set mterm [$iterm getMTerm]
+          if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+          }
+          set net [$iterm getNet]
+          if {[$mterm getIoType] eq "INPUT" && ($net eq "NULL" || ![string match spare_c*_tie_lo [$net getName]])} {
+            lappend loose "$name/[$mterm getName] not tied"
+          }
+          if {[$mterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
+            lappend loose "$name/[$mterm getName] not open"
+          }
+        }
+      }
+    }
+    set spare_cells [tcl::mathop::+ 0 {*}[dict values $masters]]
+    result [expr {[dict size $clusters] == $spare_clusters && $spare_cells == $spare_cell_count}] "spare clusters" \
+      "[dict size $clusters] clusters, $spare_cells cells ($spare_clusters, $spare_cell_count)"
+    set share [expr {100.0 * $spare_area / $cell_area}]
+    lassign $spare_share share_low share_high
+    result [expr {$share >= $share_low && $share <= $share_high}] "spare area" \
+      [format "%.1f um2, %.2f%% of %.0f um2 of cells (%.1f%% to %.1f%%)" $spare_area $share $cell_area $share_low $share_high]
+    set wrong {}
+    dict for {master count} $spare_masters {
+      set found [expr {[dict exists $masters $master] ? [dict get $masters $master] : 0}]
+      if {$found != $count} {
+        lappend wrong "$master $found ($count)"
+      }
+    }
+    result [expr {![llength $wrong] && [dict size $masters] == [dict size $spare_masters]}] "spare mix" \
+      "[dict size $masters] masters, [llength $wrong] off [lrange $wrong 0 3]"
+    result [expr {![llength $loose]}] "spare ties" "[llength $loose] loose or unfixed [lrange $loose 0 3]"
+
+    # Grid: every register of the level within reach of a cluster's centre
+    set centres {}
+    dict for {cluster members} $clusters {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach inst $members {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $cluster]
+    }
+    set farthest 0.0
+    set far_name ""
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_c* [$inst getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set nearest 1e12
+      foreach centre $centres {
+        set span [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
+        if {$span < $nearest} {
+          set nearest $span
+        }
+      }
+      if {$nearest > $farthest} {
+        set farthest $nearest
+        set far_name [$inst getName]
+      }
+    }
+    set farthest [expr {$farthest / $dbu}]
+    result [expr {$farthest <= $spare_reach}] "spare grid" \
+      [format "farthest register %.1f um from a cluster, %s (at most %.0f um)" $farthest $far_name $spare_reach]
+
+    # Branches of the flops in each cluster
+    set near_rules {}
+    foreach {pattern reach needed} [dict get $spare_branch_rules near] {
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+          lassign [$inst getLocation] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr count
+        }
+      }
+      if {$count == 0} {
+        error "no instance matches $pattern"
+      }
+      lappend near_rules [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $reach $needed]
+    }
+
+    set short {}
+    dict for {cluster members} $clusters {
+      set branches [dict create]
+      foreach inst $members {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+          dict incr branches [spare_branch [$inst findITerm CLK]]
+        }
+      }
+      set rule [dict get $spare_branch_rules default]
+      lassign [lsearch -inline -index 2 $centres $cluster] centre_x centre_y
+      foreach near $near_rules {
+        lassign $near near_x near_y reach needed
+        if {hypot($near_x - $centre_x, $near_y - $centre_y) <= $reach * $dbu} {
+          set rule $needed
+        }
+      }
+      foreach {branch least} $rule {
+        set found [expr {[dict exists $branches $branch] ? [dict get $branches $branch] : 0}]
+        if {$found < $least} {
+          lappend short "$cluster $branch $found of $least"
+        }
+      }
+    }
+    result [expr {![llength $short]}] "spare branches" \
+      "[dict size $clusters] clusters, [llength $short] short of their flops [lrange $short 0 3]"
+  }
+
 } message]} {
   result 0 "check ran" $message
 }

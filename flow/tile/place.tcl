@@ -11,6 +11,23 @@ set density       0.74      ;# placement target, a little over the floorplan's
 set port_buffer   $::env(PORT_BUFFER)
 set setup_margin  10        ;# ps, held back for the clock tree
 
+# Spare cells on a grid over the whole tile, on its own clock. The chains
+# are stitched after the tree, so the spare flops join them there.
+set spare_pitch          {20.5 23.0}
+set spare_min_registers  20
+set spare_reach          40.0
+set spare_flop_master    SDFHx1_ASAP7_75t_R
+set spare_tie            {TIELOx1_ASAP7_75t_R L}
+set spare_branches       {clk net:clk}
+set spare_mix [dict create standard {
+  NAND2x1_ASAP7_75t_SL 2  NOR2x1_ASAP7_75t_SL  2  AND2x2_ASAP7_75t_SL  2
+  OR2x2_ASAP7_75t_SL   2  AO22x1_ASAP7_75t_SL  1  AOI22x1_ASAP7_75t_SL 2
+  OAI22x1_ASAP7_75t_SL 1  XOR2x1_ASAP7_75t_SL  1  INVx1_ASAP7_75t_SL   2
+  BUFx2_ASAP7_75t_SL   1  BUFx4_ASAP7_75t_SL   1  HB1xp67_ASAP7_75t_R  2
+}]
+set spare_flops          {standard {clk clk clk}}
+set spare_splice         0
+
 # ------------------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------------------
@@ -30,6 +47,16 @@ source $::env(FLOW_COMMON)/release_scan_enable.tcl
 # leaf by leaf, which spares most of the hold buffers on the shift paths.
 
 global_placement -timing_driven -density $density
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_COMMON)/spares.tcl
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer

@@ -61,7 +61,7 @@ $(TILE_BUILD)/3_pdn.odb: $(call stamp,tile_pdn,$(TILE_BUILD)/2_floorplan.odb flo
 tile-place: $(TILE_BUILD)/4_place.odb
 
 $(TILE_BUILD)/4_place.odb: $(call stamp,tile_place,$(TILE_BUILD)/3_pdn.odb $(TILE_SDC) flow/tile/place.tcl \
-                             flow/common/release_scan_enable.tcl $(PNR_HOOK_PLACE_REPORT))
+                             flow/common/release_scan_enable.tcl flow/common/spares.tcl $(PNR_HOOK_PLACE_REPORT))
 	env $(TILE_ENV) STAGE_IN=$(TILE_BUILD)/3_pdn STAGE_OUT=$(TILE_BUILD)/4_place \
 	    STAGE_REPORTS=$(TILE_REPORTS)/4_place \
 	    $(PNR) -log $(TILE_LOGS)/4_place.log flow/tile/place.tcl > /dev/null

@@ -137,6 +137,16 @@ foreach name {west_units east_units upper_broadcast lower_broadcast} {
   odb::dbRegion_destroy $region
 }
 
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_COMMON)/spares.tcl
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 

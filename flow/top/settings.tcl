@@ -197,3 +197,46 @@ set scan_chains {
 
 # First stages of the reset synchronizers, which no chain may end on
 set synchronizer_stages {*stage1_n*}
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Clusters on a grid over the logic, placed and fixed after the timing-driven
+# placement. Gates are super-low-Vt, since a metal-only change reaches them
+# over longer wires than synthesis would give it. Hold buffers stay
+# regular-Vt for their delay. The control unit's neighbours hold the aclk
+# flops, and the extra cluster by the blend registers holds the two-input
+# gates that force the weights.
+set spare_pitch          {40.0 40.0}
+set spare_min_registers  30
+set spare_reach          40.0
+set spare_flop_master    SDFHx1_ASAP7_75t_R
+set spare_tie            {TIELOx1_ASAP7_75t_R L}
+set spare_branches {
+  gclk  *u_sequencer.th_copy*
+  clk   *u_vout.fb_motion_th*
+  aclk  *u_control.cfg_enable*
+}
+set spare_gates {
+  NAND2x1_ASAP7_75t_SL 2  NOR2x1_ASAP7_75t_SL  2  AND2x2_ASAP7_75t_SL  2
+  OR2x2_ASAP7_75t_SL   2  AO22x1_ASAP7_75t_SL  1  AOI22x1_ASAP7_75t_SL 2
+  OAI22x1_ASAP7_75t_SL 1  XOR2x1_ASAP7_75t_SL  1  INVx1_ASAP7_75t_SL   2
+  BUFx2_ASAP7_75t_SL   1  BUFx4_ASAP7_75t_SL   1  HB1xp67_ASAP7_75t_R  2
+}
+set spare_mix [dict create \
+  standard $spare_gates \
+  control  $spare_gates \
+  blend {
+    OR2x2_ASAP7_75t_SL  16  AND2x2_ASAP7_75t_SL 4  NOR2x1_ASAP7_75t_SL  4
+    NAND2x1_ASAP7_75t_SL 2  INVx2_ASAP7_75t_SL  2  BUFx4_ASAP7_75t_SL   2
+    AOI22x1_ASAP7_75t_SL 2
+  }]
+set spare_flops {
+  standard {gclk clk}
+  control  {aclk aclk gclk clk}
+  blend    {clk clk gclk}
+}
+set spare_near   {control *u_control.* 60.0}
+set spare_extra  {blend *u_vout.s_word_q*}
+set spare_splice 1

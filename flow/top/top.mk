@@ -108,7 +108,8 @@ top-sources: $(TOP_BUILD)/3_pdn.odb flow/top/power_sources.tcl
 top-place: $(TOP_BUILD)/4_place.odb
 
 $(TOP_BUILD)/4_place.odb: $(call stamp,top_place,$(TOP_BUILD)/3_pdn.odb $(TOP_SDC) $(TOP_SCRIPTS) \
-    flow/top/place.tcl flow/top/scan_chains.tcl flow/top/pins.tcl flow/common/release_scan_enable.tcl)
+    flow/top/place.tcl flow/top/scan_chains.tcl flow/top/pins.tcl flow/common/release_scan_enable.tcl \
+    flow/common/spares.tcl)
 	env $(TOP_ENV) STAGE_IN=$(TOP_BUILD)/3_pdn STAGE_OUT=$(TOP_BUILD)/4_place \
 	    STAGE_REPORTS=$(TOP_REPORTS)/4_place \
 	    $(PNR) -log $(TOP_LOGS)/4_place.log flow/top/place.tcl > /dev/null

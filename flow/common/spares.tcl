@@ -20,6 +20,7 @@
 #                        the pattern's registers
 #   spare_splice         1 to splice each spare flop into the chain of its
 #                        nearest chain neighbour, 0 where chains come later
+#   spare_gap            free sites kept on each side of a spare
 # Clusters are named spare_cNN, and their cells spare_cNN_<kind><index>.
 
 set block [ord::get_db_block]
@@ -258,8 +259,9 @@ proc place_spare {inst site} {
   $inst setOrient [lindex $row 4]
   $inst setLocation $x [lindex $row 0]
   $inst setPlacementStatus FIRM
+  set gap [expr {$::spare_gap * [lindex $row 3]}]
   set used [lindex $row 5]
-  lappend used [list $x [expr {$x + $width}]]
+  lappend used [list [expr {$x - $gap}] [expr {$x + $width + $gap}]]
   lset rows $position 5 $used
 }
 

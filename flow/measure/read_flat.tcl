@@ -133,14 +133,24 @@ foreach tile $tiles {
   read_spef -path [get_full_name $tile] $tile_spef
 }
 
-# A tile or a level whose SPEF did not match leaves thousands of drivers bare
+# A tile or a level whose SPEF did not match leaves thousands of drivers bare.
+# Spare gates drive no net, so their outputs count as bare drivers and are
+# taken off the count.
 set nets [llength [get_nets -hierarchical *]]
 set bare [report_number report_parasitic_annotation {^Found ([0-9]+) unannotated drivers}]
 set partial [report_number report_parasitic_annotation {^Found ([0-9]+) partially unannotated drivers}]
+set spare_open 0
+foreach pin [get_pins -quiet -hierarchical spare_c*/*] {
+  if {[get_property $pin direction] eq "output" && [llength [get_nets -quiet -of_objects $pin]] == 0} {
+    incr spare_open
+  }
+}
+set bare [expr {$bare - $spare_open}]
 record nets $nets
+record spare_open_outputs $spare_open
 record unannotated_drivers $bare
 record partial_drivers $partial
-if {$bare + $partial > 0.001 * $nets} {
+if {$bare < 0 || $bare + $partial > 0.001 * $nets} {
   error "$bare drivers without parasitics and $partial with part of them, of $nets nets"
 }
 

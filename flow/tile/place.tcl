@@ -27,6 +27,7 @@ set spare_mix [dict create standard {
 }]
 set spare_flops          {standard {clk clk clk}}
 set spare_splice         0
+set spare_gap            2         ;# free sites each side, for the output pins
 
 # ------------------------------------------------------------------------------
 # Design

@@ -150,6 +150,22 @@ source $::env(FLOW_COMMON)/spares.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 
+# Each port keeps its buffer, which timing repair may otherwise take out
+# again on a critical input (vout_tready). The chains' port nets are held above.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+    lappend port_nets $net
+  }
+}
+puts "Placed: [llength $port_nets] port nets held with their buffers"
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -240,3 +240,7 @@ set spare_flops {
 set spare_near   {control *u_control.* 60.0}
 set spare_extra  {blend *u_vout.s_word_q*}
 set spare_splice 1
+
+# Two free sites on each side of a spare, so that the router can reach an
+# output pin that the base left open beside a tied input of its neighbour
+set spare_gap    2

@@ -32,7 +32,13 @@ EQUIV_TOP_ENV  = $(EQUIV_ENV) DESIGN_TOP=dei_top RTL_FILES="$(TOP_RTL)" \
 EQUIV_TILE_FAULT := --register 'g_column[0].u_requant.low_low[5]' --from-cell AND2x --to-cell OR2x
 EQUIV_TOP_FAULT  := --register 'u_control.axil_rdata[3]' --from-cell AND4x --to-cell OR4x
 
-.PHONY: equiv-tile equiv-tile-synth equiv-tile-route equiv-top equiv-top-synth equiv-top-route
+# The bypass change: the ECO's routed netlist against the patched RTL, guided
+# by the stages of the patched RTL's own synthesis
+EQUIV_BYPASS_ENV = $(EQUIV_ENV) DESIGN_TOP=dei_top RTL_FILES="$(BYPASS_RTL)" \
+                   EQUIV_LIBS="$(LIBS_SS) $(TOP_MACRO_LIBS)" \
+                   EQUIV_JOB=tools/equiv/dei_top.yaml EQUIV_STAGES=$(BUILD)/eco_bypass/1_synth/stages
+
+.PHONY: equiv-tile equiv-tile-synth equiv-tile-route equiv-top equiv-top-synth equiv-top-route equiv-bypass
 .PHONY: equiv-faults equiv-tile-fault equiv-top-fault
 
 equiv-tile: equiv-tile-synth equiv-tile-route
@@ -58,6 +64,14 @@ equiv-top-synth: $(EQUIV_TOP_SYNTH)
 
 equiv-top-route: $(BUILD)/top/7_eco.odb
 	@env $(EQUIV_TOP_ENV) $(EQUIV_PROVE) "dei_top routed" $(EQUIV_BUILD)/top_route $(EQUIV_TOP_ROUTE)
+
+# ------------------------------------------------------------------------------
+# Top with the bypass change, made from spares on the routed top
+# ------------------------------------------------------------------------------
+
+equiv-bypass: $(BUILD)/eco_bypass/8_route.odb $(BUILD)/eco_bypass/1_synth/dei_top.v
+	@env $(EQUIV_BYPASS_ENV) $(EQUIV_PROVE) "dei_top with the bypass change" $(EQUIV_BUILD)/bypass \
+	    $(BUILD)/eco_bypass/8_route.v
 
 # ------------------------------------------------------------------------------
 # Faults that each proof must find

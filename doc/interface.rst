@@ -348,3 +348,63 @@ scan_mode           in    1              test mode
 scan_in             in    2              chain inputs
 scan_out            out   2              chain outputs
 =================== ===== ============== ========================================================
+
+Revision with CTRL.BYPASS
+=========================
+
+The revision adds a bypass bit to ``CTRL``, for an ECO of the routed top. A
+tile that starts with BYPASS set is blended with its weight w taken as 0, so
+its luma is the fallback's FY and its chroma is FC, as in any tile. The
+network still runs, and the tile interval and the latency are those of a
+blended tile. Nothing else at the ports changes.
+
+Changed registers
+-----------------
+
+The table gives the rows of the register map that the revision changes. The
+other rows are those of section 4.1.
+
+======== ============== ===== ============ ================================================
+Offset   Name           Type  Reset        Bits
+======== ============== ===== ============ ================================================
+0x0000   ID             RO    0x44454932   identification (0x44454931 without BYPASS)
+0x0004   CTRL           RW    0            0: ENABLE, the core takes new tiles;
+                                           1: BYPASS, new tiles are sent as the fallback
+======== ============== ===== ============ ================================================
+
+The core copies BYPASS with ``MOTION_TH``, the parity and the tile number when
+a tile starts, and the copy travels with the tile to the output unit. Every
+output tile is therefore wholly blended or wholly bypassed. ``aresetn``
+clears BYPASS, and ``rst_n`` leaves it as it is.
+
+Requests that meet on BYPASS
+----------------------------
+
+The table gives how writes of ``CTRL`` and the resets meet the tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Write of CTRL.BYPASS while a tile is in flight
+     - Accepted. The tile in flight keeps its copy, and the next tile to start
+       takes the new value. This holds also when the next window waits and its
+       tile starts in the cycle in which the previous tile's output begins.
+   * - Write of CTRL.BYPASS as a tile starts
+     - The order is free. The tile takes the old or the new value for all of
+       its beats, and the tile after it takes the new value.
+   * - ``CTRL`` = 3 written with the engine idle
+     - ENABLE and BYPASS take effect on the same ``aclk`` edge, so the next
+       tile is bypassed. This holds with the root clock gate closed, and with
+       a full window waiting for ENABLE.
+   * - BYPASS set with ENABLE clear
+     - No tile starts. The first tile after ENABLE is set is bypassed.
+   * - ``aresetn`` while a bypassed tile is in flight
+     - ``CTRL`` reads 0 from the first ``aclk`` cycle after the reset. The tile
+       runs to its end with its copy and leaves on ``vout`` bypassed, and no
+       tile starts until ENABLE is set again.
+   * - ``rst_n`` while a bypassed tile is in flight
+     - The tile is dropped as in section 5.5. ``CTRL`` keeps ENABLE and BYPASS,
+       so the next tile is bypassed with no new write.

@@ -296,7 +296,8 @@ if {$enable_net eq "NULL"} {
 # ------------------------------------------------------------------------------
 
 # A link is a flop whose QN net reaches the SI pin of exactly one other flop
-# of its branch's clock. Synchronizer stages are left as they are.
+# of its branch's clock. Synchronizer stages are left as they are, and so is
+# a link that already leads to a spare, since gclk and clk share chains.
 proc chain_links {registers branch_net} {
   set links {}
   foreach entry $registers {
@@ -310,7 +311,8 @@ proc chain_links {registers branch_net} {
     }
     set next {}
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]
+          && ![string match spare_* [[$iterm getInst] getName]]} {
         lappend next $iterm
       }
     }
@@ -419,10 +421,11 @@ foreach site $sites kind $kinds {
       set spare_net [odb::dbNet_create $block [$flop getName]_scan_q]
       [$flop findITerm QN] connect $spare_net
       $next_si connect $spare_net
-      set remaining [lmap link [dict get $links $branch] {
-        expr {[lindex $link 2] eq $link_inst ? [continue] : $link}
-      }]
-      dict set links $branch $remaining
+      dict for {other candidates} $links {
+        dict set links $other [lmap link $candidates {
+          expr {[lindex $link 2] eq $link_inst ? [continue] : $link}
+        }]
+      }
       incr spliced
     }
     incr cells

@@ -141,7 +141,8 @@ set bare [report_number report_parasitic_annotation {^Found ([0-9]+) unannotated
 set partial [report_number report_parasitic_annotation {^Found ([0-9]+) partially unannotated drivers}]
 set spare_open 0
 foreach pin [get_pins -quiet -hierarchical spare_c*/*] {
-  if {[get_property $pin direction] eq "output" && [llength [get_nets -quiet -of_objects $pin]] == 0} {
+  set net [lindex [get_nets -quiet -of_objects $pin] 0]
+  if {[get_property $pin direction] eq "output" && ($net eq "" || $net eq "NULL")} {
     incr spare_open
   }
 }

@@ -39,7 +39,10 @@ include flow/tile/tile.mk
 include $(wildcard flow/top/*.mk)
 include flow/measure/measure.mk
 include flow/handoff/handoff.mk
+include flow/common/base_digest.mk
 include tb/checks.mk
+include $(wildcard eco/*/*.mk)
+include flow/eco/eco.mk
 
 .PHONY: help
 

@@ -31,14 +31,19 @@ EQUIV_TOP_ENV  = $(EQUIV_ENV) DESIGN_TOP=dei_top RTL_FILES="$(TOP_RTL)" \
 # budget (exit 2), which fails the proof but does not name the gate.
 EQUIV_TILE_FAULT := --register 'g_column[0].u_requant.low_low[5]' --from-cell AND2x --to-cell OR2x
 EQUIV_TOP_FAULT  := --register 'u_control.axil_rdata[3]' --from-cell AND4x --to-cell OR4x
+EQUIV_BYPASS_FAULT := --register 'u_control.axil_rdata[1]' --from-cell AND2x --to-cell OR2x
 
 # The bypass change: the ECO's routed netlist against the patched RTL, guided
-# by the stages of the patched RTL's own synthesis
+# by the stages of the patched RTL's own synthesis. The spare flops that hold
+# the new registers take those registers' synthesized names in the proof's
+# copy, since without them no register was paired (inconclusive, exit 2).
 EQUIV_BYPASS_ENV = $(EQUIV_ENV) DESIGN_TOP=dei_top RTL_FILES="$(BYPASS_RTL)" \
                    EQUIV_LIBS="$(LIBS_SS) $(TOP_MACRO_LIBS)" \
-                   EQUIV_JOB=tools/equiv/dei_top.yaml EQUIV_STAGES=$(BUILD)/eco_bypass/1_synth/stages
+                   EQUIV_JOB=tools/equiv/dei_top.yaml EQUIV_STAGES=$(BUILD)/eco_bypass/1_synth/stages \
+                   EQUIV_RENAME=$(BUILD)/eco_bypass/registers.txt
 
 .PHONY: equiv-tile equiv-tile-synth equiv-tile-route equiv-top equiv-top-synth equiv-top-route equiv-bypass
+.PHONY: equiv-bypass-fault
 .PHONY: equiv-faults equiv-tile-fault equiv-top-fault
 
 equiv-tile: equiv-tile-synth equiv-tile-route
@@ -72,6 +77,12 @@ equiv-top-route: $(BUILD)/top/7_eco.odb
 equiv-bypass: $(BUILD)/eco_bypass/8_route.odb $(BUILD)/eco_bypass/1_synth/dei_top.v
 	@env $(EQUIV_BYPASS_ENV) $(EQUIV_PROVE) "dei_top with the bypass change" $(EQUIV_BUILD)/bypass \
 	    $(BUILD)/eco_bypass/8_route.v
+
+equiv-bypass-fault: $(BUILD)/eco_bypass/8_route.odb $(BUILD)/eco_bypass/1_synth/dei_top.v
+	@mkdir -p $(EQUIV_BUILD)
+	@$(EQUIV_BREAK) $(BUILD)/eco_bypass/8_route.v $(EQUIV_BUILD)/dei_top_bypass_fault.v $(EQUIV_BYPASS_FAULT)
+	@env $(EQUIV_BYPASS_ENV) EQUIV_EXPECT=different $(EQUIV_PROVE) "dei_top with the bypass change and one gate changed" \
+	    $(EQUIV_BUILD)/bypass_fault $(EQUIV_BUILD)/dei_top_bypass_fault.v
 
 # ------------------------------------------------------------------------------
 # Faults that each proof must find

@@ -64,6 +64,13 @@ fi
 python3 "$(dirname "$0")/remove_ports.py" "$netlist" "$work/in/net.v" $EQUIV_REMOVE_PORTS \
   > "$work/ports.log" 2>&1 || fail "$(tail -1 "$work/ports.log")"
 
+# A change made from spare cells gives its new registers the names that the
+# changed RTL's synthesis gives them, so that the stages below pair them
+if [ -n "${EQUIV_RENAME:-}" ]; then
+  python3 "$(dirname "$0")/rename_registers.py" "$work/in/net.v" "$EQUIV_RENAME" > "$work/rename.log" 2>&1 \
+    || fail "$(tail -1 "$work/rename.log")"
+fi
+
 # Synthesis's stages guide the search. Without them the routed tile left 128
 # points undecided after 300 s, against 17 s with them.
 cp -r "$EQUIV_STAGES" "$work/in/stages"

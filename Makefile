@@ -71,7 +71,8 @@ top-check: $(BUILD)/top/4_place.odb flow/check_floorplan.tcl flow/top/floorplan_
 # SLVT share across the hierarchy
 # ==============================================================================
 
-VT_SHARE = python3 flow/check_vt_share.py $(BUILD)/top/7_eco.def --block dei_tile $(BUILD)/tile/6_route.def
+VT_TOP_DEF ?= $(BUILD)/top/7_eco.def
+VT_SHARE = python3 flow/check_vt_share.py $(VT_TOP_DEF) --block dei_tile $(BUILD)/tile/6_route.def
 
 .PHONY: vt-share vt-share-faults
 
@@ -142,19 +143,38 @@ ci-top: ci-tile
 # SIGNOFF_FLAGS=--release makes both runs release runs.
 SIGNOFF_FLAGS ?=
 
-signoff: tile top
+signoff: tile top eco-bypass-layout
 	$(MAKE) -k -j2 --no-print-directory signoff-runs signoff-checks
 
 signoff-runs:
 	status=0; \
 	signoff run signoff/dei_tile.toml -j $(CI_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dei_tile || status=1; \
 	signoff run signoff/dei_top.toml -j $(CI_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dei_top || status=1; \
+	signoff run signoff/dei_top_bypass.toml -j $(CI_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dei_top_bypass \
+	    || status=1; \
 	exit $$status
 
 signoff-checks:
 	status=0; \
 	for check in tile-check top-check four-state scan-shift-tile scan-shift-top vt-share measure \
-	    engine-bench engine-faults proofs proof-faults; do \
+	    engine-bench engine-faults proofs proof-faults base-digest-check signoff-checks-bypass; do \
 	    $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
+# The same own checks on the top with CTRL.BYPASS, and those of the change
+BYPASS_CHECKS = CHECKS_BUILD=$(BUILD)/checks_bypass MEASURE_BUILD=$(BUILD)/measure_bypass \
+                SCAN_TOP_NETLIST=$(BUILD)/eco_bypass/8_route.v MEASURE_TOP_NETLIST=$(BUILD)/eco_bypass/8_route.v \
+                MEASURE_TOP_SPEF=$(BUILD)/eco_bypass/8_route.spef MEASURE_DESIGN=designs/dei_top_bypass.json \
+                FOUR_STATE_FILES=$(BUILD)/eco_bypass/four_state.f TOP_CHECK_DEF=$(BUILD)/eco_bypass/8_route.def \
+                VT_TOP_DEF=$(BUILD)/eco_bypass/8_route.def SPARES_IN_USE=$(ECO_SPARES)
+
+.PHONY: signoff-checks-bypass
+
+signoff-checks-bypass: eco-bypass-layout
+	status=0; \
+	for check in top-check four-state scan-shift-top vt-share measure equiv-bypass equiv-bypass-fault eco-bypass-wiring \
+	    eco-bypass-start-faults eco-bypass-bench eco-bypass-bench-faults; do \
+	    $(MAKE) $(BYPASS_CHECKS) $$check || status=1; \
 	done; \
 	exit $$status

@@ -343,6 +343,7 @@ if {[catch {
     set clusters   [dict create]
     set masters    [dict create]
     set loose      {}
+    set in_use     {}
     set spare_area 0.0
     set cell_area  0.0
     foreach inst [$block getInsts] {
@@ -359,15 +360,18 @@ if {[catch {
       dict lappend clusters $cluster $inst
       dict incr masters [$master getName]
       if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
-        lappend loose $name
+        lappend loose "$name not fixed"
       }
       if {[string match SDFH* [$master getName]]} {
-        set tie_ok [string match spare_c*_tie_lo [[[$inst findITerm D] getNet] getName]]
         set linked [expr {!$spare_chained || ([[$inst findITerm SI] getNet] ne "NULL" && [[$inst findITerm QN] getNet] ne "NULL")}]
-        if {!$tie_ok || !$linked} {
-          lappend loose "$name (D or chain)"
+        if {!$linked} {
+          lappend loose "$name out of its chain"
+        }
+        if {![string match spare_c*_tie_lo [[[$inst findITerm D] getNet] getName]]} {
+          lappend in_use $name
         }
       } elseif {![string match *_tie $name]} {
+        set used 0
         foreach iterm [$inst getITerms] {
           set mterm [$iterm getMTerm]
           if {[$mterm getSigType] ne "SIGNAL"} {
@@ -375,11 +379,14 @@ if {[catch {
           }
           set net [$iterm getNet]
           if {[$mterm getIoType] eq "INPUT" && ($net eq "NULL" || ![string match spare_c*_tie_lo [$net getName]])} {
-            lappend loose "$name/[$mterm getName] not tied"
+            set used 1
           }
           if {[$mterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
-            lappend loose "$name/[$mterm getName] not open"
+            set used 1
           }
+        }
+        if {$used} {
+          lappend in_use $name
         }
       }
     }
@@ -399,7 +406,11 @@ if {[catch {
     }
     result [expr {![llength $wrong] && [dict size $masters] == [dict size $spare_masters]}] "spare mix" \
       "[dict size $masters] masters, [llength $wrong] off [lrange $wrong 0 3]"
-    result [expr {![llength $loose]}] "spare ties" "[llength $loose] loose or unfixed [lrange $loose 0 3]"
+    # A metal-only change states how many spares it takes into use
+    set in_use_expected [expr {[info exists ::env(SPARES_IN_USE)] ? $::env(SPARES_IN_USE) : 0}]
+    result [expr {![llength $loose]}] "spare placement" "[llength $loose] unfixed or unchained [lrange $loose 0 3]"
+    result [expr {[llength $in_use] == $in_use_expected}] "spares in use" \
+      "[llength $in_use] joined to logic ($in_use_expected) [lrange $in_use 0 3]"
 
     # Grid: every register of the level within reach of a cluster's centre
     set centres {}

@@ -119,8 +119,9 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS), \
                      $(HANDOFF_OUT)/$(level).$(mode).$(corner).sdc)))
 
 .PHONY: handoff handoff-check handoff-check-ports handoff-check-pins handoff-check-faults
+.PHONY: handoff-bypass handoff-check-bypass
 
-handoff: $(HANDOFF_OUT)/manifest.txt
+handoff: $(HANDOFF_OUT)/manifest.txt $(if $(HANDOFF_REVISION),,handoff-bypass)
 
 $(HANDOFF_OUT)/manifest.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 	@$(MANIFEST) --out $@ $(HANDOFF_FILES)
@@ -136,7 +137,22 @@ handoff-check:
 	@status=0; \
 	$(HANDOFF_MAKE) handoff-check-ports || status=1; \
 	$(HANDOFF_MAKE) handoff-check-pins || status=1; \
+	$(if $(HANDOFF_REVISION),,$(HANDOFF_MAKE) handoff-check-bypass || status=1;) \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# The top with CTRL.BYPASS: a folder of its own, with the tile's views beside
+# ------------------------------------------------------------------------------
+
+HANDOFF_BYPASS = HANDOFF_REVISION=bypass HANDOFF_OUT=$(BUILD)/handoff/bypass HANDOFF_WORK=$(BUILD)/handoff_check/bypass \
+                 HANDOFF_STAGE_dei_top=8_route HANDOFF_DB_dei_top=$(BUILD)/eco_bypass/8_route.odb \
+                 HANDOFF_GDS_dei_top=$(BUILD)/eco_bypass/8_route.gds HANDOFF_VIEWS_dei_top=$(BUILD)/eco_bypass/views
+
+handoff-bypass: eco-bypass-gds eco-bypass-views
+	@$(HANDOFF_MAKE) $(HANDOFF_BYPASS) $(BUILD)/handoff/bypass/manifest.txt
+
+handoff-check-bypass:
+	@$(HANDOFF_MAKE) $(HANDOFF_BYPASS) handoff-check
 
 # Port timing of the top's SS view in a wrapper against the flat design. Ten
 # ps stays under the constraints' 25 ps of setup uncertainty and well above

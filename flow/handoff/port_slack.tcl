@@ -56,9 +56,24 @@ proc check_annotation {} {
     error "no annotation counts in: $text"
   }
   set nets [llength [get_nets *]]
+
+  # Spare gates drive no net, and their outputs count as bare drivers
+  set spare_open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_c* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+        incr spare_open
+      }
+    }
+  }
+  set bare [expr {$bare - $spare_open}]
+  record spare_open_outputs $spare_open
   record unannotated_drivers $bare
   record partial_drivers $partial
-  if {$bare + $partial > 0.001 * $nets} {
+  if {$bare < 0 || $bare + $partial > 0.001 * $nets} {
     error "$bare drivers without parasitics and $partial with part of them, of $nets nets"
   }
 }

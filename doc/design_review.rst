@@ -242,3 +242,95 @@ same number of times.
        missed it, so it now checks every reader's word against the macro
        word asked for, and zero without a request.
      - Engine bench's reader check; engine faults of the A, B and S selects.
+
+Spare cells and the bypass change
+=================================
+
+The plan of release 1.2 (spare cells in both levels' base layers, and
+CTRL.BYPASS made on the routed top in metal only) was reviewed before it was
+built, by working its cases through the specification, the interface
+specification and the top's flow. The table gives the findings, each with its
+fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 32 28
+
+   * - Row
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Spare flip-flops on the wrong branch. Only the control unit is on
+       aclk, so a gated spare for BYPASS is never clocked while the engine
+       is idle, and CTRL = 3 sets ENABLE but not BYPASS. A free-clk or aclk
+       spare in place of another branch fails equivalence or misses the
+       one-cycle start.
+     - serious
+     - The clusters within 60 um of the control unit hold two aclk
+       flip-flops, every other top cluster a gated and a free one, and the
+       patch writes each new register on its spare's branch (``cfg_bypass``
+       on aclk, ``bypass_copy`` on the gated clk, ``bypass_q`` on clk).
+     - Equivalence in the sign-off of ``dei_top_bypass`` and ``make
+       equiv-bypass``; bench run ``+test=bypass_idle`` (CTRL = 3 with the
+       engine idle and the root gate closed); floorplan check item ``spare
+       branches``.
+   * - E2
+     - The frozen check compares the change with a rebuild, not the
+       release. Routed databases are not committed, so a later flow change
+       that moves one cell would let the change pass against base layers
+       that were never made.
+     - serious
+     - The base layers of release 1.2 are committed as digests
+       (``flow/digest/``), and the ECO stage's first step fails when the
+       rebuilt start differs from them.
+     - ``make eco-bypass-start``, and ``make eco-bypass-start-faults``,
+       which moves one cell of the start by a site and is refused.
+   * - E3
+     - The router moves untouched nets and clock trunks, and top hold at FF
+       is +5.4 ps with no cell to add.
+     - minor
+     - The ECO route makes every other net special wire and routes the
+       touched nets alone, then checks that no other net changed. Hold is
+       repaired with spares alone: the aclk to gated-clk copy of BYPASS,
+       which read +4.3 ps on its first route, passes a spare hold buffer.
+     - ``make eco-bypass-wiring`` (only the touched nets differ, nothing on
+       V7 to M9); the sign-off's frozen figures and hold of
+       ``dei_top_bypass``.
+   * - E4
+     - The top's chains are stitched between its two placements, so spares
+       added after the last one are unscanned, and spares added before it
+       are moved.
+     - minor
+     - Spares are placed and fixed after the timing-driven placement, and
+       each top spare flip-flop is spliced into its clock's chain beside its
+       nearest neighbour before repair. The tile's spares join its chains
+       when they are stitched after the clock tree. A first layout spliced
+       a gated and a free spare of one cluster after the same neighbour and
+       forked a chain; a neighbour that already leads to a spare is no
+       longer taken.
+     - Scan shift simulation through every chain, on the base and on the
+       changed top (``make scan-shift-top``, ``make signoff-checks-bypass``).
+   * - E5
+     - The kit has no MUX2 and its scan flip-flop has QN alone, so the
+       change takes about thirty gates, 16 to force w alone, which would
+       empty the two-input gates of the cluster beside the output unit.
+     - minor
+     - AO22 and AOI22 are in the mix, the count of each kind is stated, and
+       one extra cluster of 16 OR2 sits beside the blend registers.
+     - The ECO stage's report of the spares it used
+       (``build/eco_bypass/logs/8_connect.log``, excerpted in the run record).
+   * - E6
+     - A CTRL write meeting a tile start; either reset alone with a bypassed
+       tile in flight; the gate open whenever a copy is taken; three
+       flip-flops sufficing; Y = FY at w = 0; scan mode; utilization; idle
+       power; IR drop and insertion.
+     - none
+     - Sound on review. The copy at tile start and the copy at
+       ``out_start`` are flop to flop, so a tile takes the old or the new
+       value throughout.
+     - Bench runs ``+test=bypass_start``, ``+test=bypass_reset_axi``,
+       ``+test=bypass_reset_core`` and ``+test=bypass_mid_tile``; the
+       assertion ``bypass_hold``; the sign-off of ``dei_top_bypass`` and its
+       own checks.

@@ -490,3 +490,111 @@ Each stage of the network crosses at most one tile's width between registers:
 every tile input is driven from a register of the top and every tile output
 is registered on arrival, and the weight broadcast passes two register stages
 from the west column with one copy for each pair of tiles.
+
+Spare cells
+===========
+
+Both levels carry spare cells in their base layers, so that a later change of
+function can be made on the metal layers alone. They are placed in clusters by
+the placement stage, after the last timing-driven global placement and ahead
+of repair, and are fixed there. Each cluster sits on the free sites nearest to
+its grid point, with two free sites on each side of every spare, so that the
+router can reach an output pin that the base leaves open. About 1% of each
+level's standard-cell area is spare.
+
+The clusters lie on a grid over the rows that hold the level's own registers.
+A grid point is kept where enough registers lie within half a pitch of it, and
+a cluster is added at the farthest register while any register lies more than
+40 um from a cluster. The top holds one more cluster at the centre of the
+output unit's S word registers, beside the blend. The table gives the grid of
+each level.
+
+========= ============ ================= ========= ======== =============
+Level     Pitch (um)   Registers a point Clusters  Cells    Cell area
+========= ============ ================= ========= ======== =============
+dei_tile  20.5 x 23.0  20                15        345      44.4 um2, 0.9%
+dei_top   40.0 x 40.0  30                64        1,426    169.0 um2, 1.2%
+========= ============ ================= ========= ======== =============
+
+The kit has no MUX2, and its scan flip-flop has QN alone, so a multiplexer or
+an enable costs an AO22 or AOI22 with an inverter, and a forced bit an OR2 or
+AND2. The mix below gives each cluster kind those cells, the plain gates, an
+XOR for a comparison, buffers to drive a new net across the die, and hold
+buffers. Gates are super-low-Vt, since a change reaches them over longer wires
+than synthesis would give it, and the hold buffers are regular-Vt for their
+delay. The flip-flops are regular-Vt scan flip-flops (SDFHx1). The table gives
+the count of each kind in one cluster.
+
+==================== ======== ======== =========
+Cell                 Standard Control  Blend
+==================== ======== ======== =========
+NAND2x1              2        2        2
+NOR2x1               2        2        4
+AND2x2               2        2        4
+OR2x2                2        2        16
+AO22x1               1        1        0
+AOI22x1              2        2        2
+OAI22x1              1        1        0
+XOR2x1               1        1        0
+INVx1 / INVx2        2        2        2 (x2)
+BUFx2                1        1        0
+BUFx4                1        1        2
+HB1xp67 (RVT)        2        2        0
+TIELOx1 (RVT)        1        1        1
+SDFHx1 (RVT)         2        4        3
+==================== ======== ======== =========
+
+Every gate input is tied to its cluster's tie-low cell, outputs are left open,
+and the gates and tie cells are dont_touch, so that repair never takes them.
+The flip-flops have D tied low. Their clocks follow the level's branches. In
+the tile every spare flip-flop is on the tile's own clock. At the top the
+clusters within 60 um of the control unit (control) hold two aclk flip-flops
+besides one on the gated and one on the free clk tree, and every other cluster
+holds one of each of those two, so that a new register can be placed on the
+branch of the logic it joins. The blend cluster holds two free and one gated
+flip-flop. Each spare flip-flop of the top is spliced into its clock's chain
+beside its nearest chain neighbour before repair, and the tile's join its
+chains when they are stitched after the clock tree, so that a change that uses
+one leaves the chains as they are. Spares are named
+``spare_c<cluster>_<kind><index>`` (``spare_c07_aoi22_2``, ``spare_c07_gclk0``),
+and scripts find them by that pattern. The floorplan check holds their count,
+mix, grid, placement and clock branches.
+
+The base layers of release 1.2 (every instance's master, place, orientation and
+status, fill and taps included, with the die and the rows) are kept as digests
+in ``flow/digest/``, written by ``make base-digest`` and checked by ``make
+base-digest-check``.
+
+Revision with CTRL.BYPASS
+=========================
+
+The revision adds CTRL bit 1, BYPASS, to release 1.2 as a metal-only change of
+the routed top. BYPASS is read and written with ENABLE and is cleared by
+``aresetn`` alone. It is copied at tile start with ``MOTION_TH``, the parity and
+the tile number, and the output unit takes the copy when the tile is handed to
+it. A tile whose copy is set is sent with Y = FY, the blend's weight w taken
+as 0, and its chroma unchanged. The network still runs, so ``tile_cycles`` and
+the latency do not change, and a write in mid-tile takes effect from the next
+tile start. ``ID`` reads 0x44454932 on the revision. The registers and the
+requests that meet are given in the interface specification, section Revision
+with CTRL.BYPASS.
+
+The change takes three flip-flops, each on the branch of the logic it joins,
+and 32 gates of the spares. The table lists the registers.
+
+===================================== ========== =====================================
+Register                              Clock      Next state
+===================================== ========== =====================================
+``u_control.cfg_bypass``              aclk       0 in reset, ``w_data[1]`` on a CTRL
+                                                 write, else held
+``u_engine.u_sequencer.bypass_copy``  gated clk  ``cfg_bypass`` at tile start
+``u_vout.bypass_q``                   clk        ``bypass_copy`` at ``out_start``
+===================================== ========== =====================================
+
+The output unit takes ``bypass_copy`` directly: ``out_start`` follows the
+sequencer's ``finish`` by one cycle, and the next tile start comes at the
+earliest in the cycle of ``out_start``, so the copy still holds the finishing
+tile's bit at that edge. The read data of ``CTRL`` and ``ID`` change in bits 0
+and 1, and the 16 weight bits of the S word are ORed with ``bypass_q`` at the
+blend. The change is made by ``make eco-bypass`` on the routed top of release
+1.2, and its RTL, model, bench and cases are patches in ``eco/bypass/``.

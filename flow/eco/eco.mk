@@ -14,10 +14,19 @@ ECO_NETS    := $(ECO_BUILD)/eco_nets.txt
 ECO_ENV = $(TOP_ENV) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
           LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: eco-bypass eco-bypass-start eco-bypass-connect eco-bypass-route eco-bypass-finish
+.PHONY: eco-bypass eco-bypass-layout eco-bypass-start eco-bypass-connect eco-bypass-route eco-bypass-finish
 .PHONY: eco-bypass-gds eco-bypass-views eco-bypass-wiring eco-bypass-start-faults
 
-eco-bypass: eco-bypass-synth eco-bypass-gds eco-bypass-views eco-bypass-wiring equiv-bypass
+# Spares that the change takes into use, for the floorplan check of its layout
+ECO_SPARES := 35
+
+eco-bypass: eco-bypass-layout eco-bypass-wiring equiv-bypass
+
+eco-bypass-layout: eco-bypass-synth eco-bypass-gds eco-bypass-views $(ECO_BUILD)/four_state.f
+
+# The four-state check's file list, on the patched copies
+$(ECO_BUILD)/four_state.f: $(BYPASS_FILES) rtl/files.f
+	printf '$(ECO_BUILD)/%s\n' $$(cat rtl/files.f) > $@
 
 # ------------------------------------------------------------------------------
 # 1 Start: the rebuilt routed top against the release's base layers
@@ -54,7 +63,8 @@ $(ECO_BUILD)/nets.tcl: $(call stamp,eco_nets,$(ECO_BUILD)/start.ok $(ECO_START).
 
 $(ECO_BUILD)/8_connect.odb: $(call stamp,eco_connect,$(ECO_BUILD)/nets.tcl $(ECO_START).odb flow/eco/bypass.tcl)
 	env $(ECO_ENV) STAGE_IN=$(ECO_START) STAGE_OUT=$(ECO_BUILD)/8_connect BYPASS_NETS=$(ECO_BUILD)/nets.tcl \
-	    ECO_NETS=$(ECO_NETS) $(PNR) -log $(ECO_LOGS)/8_connect.log flow/eco/bypass.tcl > /dev/null
+	    ECO_NETS=$(ECO_NETS) ECO_REGISTERS=$(ECO_BUILD)/registers.txt \
+	    $(PNR) -log $(ECO_LOGS)/8_connect.log flow/eco/bypass.tcl > /dev/null
 	@grep -h "^Spare:\|^ECO:" $(ECO_LOGS)/8_connect.log
 
 # ------------------------------------------------------------------------------

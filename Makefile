@@ -94,9 +94,9 @@ vt-share-faults: $(BUILD)/top/7_eco.odb $(BUILD)/tile/6_route.odb
 CI_OUT  := $(BUILD)/ci
 CI_JOBS ?= 8
 
-.PHONY: ci ci-model ci-function ci-tile ci-top
+.PHONY: ci ci-model ci-function ci-tile ci-top ci-bypass
 
-ci: ci-model ci-function ci-tile ci-top
+ci: ci-model ci-function ci-tile ci-top ci-bypass
 	@echo "CI PASS"
 
 # Reference model and bank schedule
@@ -129,7 +129,12 @@ ci-top: ci-tile
 	python3 flow/check_slack.py dei_top eco $(BUILD)/top/reports/7_eco/worst_slack.rpt --hold \
 	    --drc $(BUILD)/top/reports/7_eco/drc.rpt
 	signoff run signoff/dei_top.toml -j $(CI_JOBS) --early $(BUILD)/top/4_place.def --out $(CI_OUT)/top_early
-	$(MAKE) equiv-top scan-shift-top vt-share
+	$(MAKE) equiv-top scan-shift-top vt-share base-digest-check
+
+# The CTRL.BYPASS change on the routed top, with its equivalence and wiring
+ci-bypass: ci-top
+	$(MAKE) eco-bypass eco-bypass-start-faults
+	python3 flow/check_slack.py dei_top bypass $(BUILD)/eco_bypass/reports/worst_slack.rpt --hold
 
 # ==============================================================================
 # Sign-off of every level from a clean checkout

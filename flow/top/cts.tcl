@@ -472,6 +472,127 @@ foreach iterm $tile_pins {
 detailed_placement
 
 # ------------------------------------------------------------------------------
+# Port registers of clk
+# ------------------------------------------------------------------------------
+
+# Sign-off holds the registers on clk's port paths within 37 ps (5% of the
+# period) of their mean arrival. With the spare flops in the east column the
+# tree clocked the output link's registers 63 ps ahead of that mean, so each
+# leaf whose port registers lie early is delayed in front of its buffer until
+# they lie within port_window of the mean.
+set port_patterns {vin_* vout_*}
+set port_window   12.0        ;# ps
+set port_rounds   4
+
+# Registers reached from the ports through combinational cells alone
+proc port_register_pins {patterns} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![llength [lmap pattern $patterns {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          if {$forward != [$iterm isInputSignal]} {
+            continue
+          }
+          set inst   [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock]} {
+            continue
+          }
+          if {[$inst findITerm CLK] ne "NULL" && [string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} {
+            dict set found [$inst getName] [$inst findITerm CLK]
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] == $forward && [$other getNet] ne "NULL"
+                && [[$other getNet] getSigType] eq "SIGNAL"} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set nets [lsort -unique $next]
+    }
+  }
+  set pins {}
+  foreach name [dict keys $found] {
+    set pin [get_pins -quiet "$name/CLK"]
+    if {[llength $pin] != 1} {
+      error "no single clock pin for $name"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc port_leaves {pins} {
+  set leaves [dict create]
+  set sum 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set sum [expr {$sum + $arrival}]
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    dict lappend leaves [$net getName] $arrival
+  }
+  list [expr {$sum / [llength $pins]}] $leaves
+}
+
+estimate_parasitics -placement
+set port_pins [port_register_pins $port_patterns]
+if {[llength $port_pins] == 0} {
+  error "no port registers on $port_patterns"
+}
+set port_delays 0
+for {set round 0} {$round < $port_rounds} {incr round} {
+  lassign [port_leaves $port_pins] port_mean leaves
+  set moved 0
+  dict for {net_name arrivals} $leaves {
+    set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$port_mean - $leaf_mean <= $port_window} {
+      continue
+    }
+    set net    [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      continue
+    }
+    set input [$driver findITerm A]
+    lassign [$input getAvgXY] found x y
+    insert_in_front $input [lindex $delay_masters 0] "clkdelay_port_${port_delays}" $x $y
+    incr port_delays
+    incr moved
+  }
+  estimate_parasitics -placement
+  if {$moved == 0} {
+    break
+  }
+}
+lassign [port_leaves $port_pins] port_mean leaves
+set spread 0.0
+foreach pin $port_pins {
+  set spread [expr {max($spread, abs([get_property $pin arrival_max_rise] - $port_mean))}]
+}
+puts [format "Balance: %d port registers of %s, %d delay buffers, mean %.1f ps, farthest %.1f ps from it" \
+  [llength $port_pins] $port_patterns $port_delays $port_mean $spread]
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 

@@ -320,7 +320,9 @@ join_pin $output D [output_net $output_next eco_output_next]
 # ------------------------------------------------------------------------------
 
 # Each weight bit's QN is ORed with the output copy, so that a bypassed tile
-# reads w = 0. Readers that lead only to scan inputs stay on the flop.
+# reads w = 0. Readers that lead only to scan inputs stay on the flop, and so
+# does a buffer that leads to a scan input and to logic: the logic behind it
+# moves to the forced bit, so that no chain passes the OR gate.
 proc scan_only {iterm} {
   if {[[$iterm getMTerm] getName] eq "SI"} {
     return 1
@@ -348,12 +350,46 @@ set drive [take_spare buf_ [centre $output] BUFx4*]
 join_pin $drive A $output_net
 set force_net [output_net $drive eco_bypass_weights]
 
+# A buffer or hold buffer some of whose readers lead to a scan input
+proc feeds_scan {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach reader [$net getITerms] {
+    if {[$reader isInputSignal] && ([scan_only $reader] || [feeds_scan $reader])} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The input pins behind a net that take its function, past the buffers that
+# also lead to the chain
+proc functional_readers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [scan_only $iterm]} {
+      continue
+    }
+    if {[feeds_scan $iterm]} {
+      set inner [[[$iterm getInst] findITerm Y] getNet]
+      lappend found {*}[functional_readers $inner]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
 set index 0
 foreach name [nets_of weights] {
   set weight [find_net $name]
-  set readers [lmap iterm [$weight getITerms] {
-    expr {[$iterm isInputSignal] && ![scan_only $iterm] ? $iterm : [continue]}
-  }]
+  set readers [functional_readers $weight]
   if {![llength $readers]} {
     error "weight net $name has no functional reader"
   }

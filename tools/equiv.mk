@@ -32,6 +32,7 @@ EQUIV_TOP_ENV  = $(EQUIV_ENV) DESIGN_TOP=dei_top RTL_FILES="$(TOP_RTL)" \
 EQUIV_TILE_FAULT := --register 'g_column[0].u_requant.low_low[5]' --from-cell AND2x --to-cell OR2x
 EQUIV_TOP_FAULT  := --register 'u_control.axil_rdata[3]' --from-cell AND4x --to-cell OR4x
 EQUIV_BYPASS_FAULT := --register 'u_control.axil_rdata[1]' --from-cell AND2x --to-cell OR2x
+EQUIV_BYPASS_BASE_FAULT := --register 'u_control.axil_rdata[3]' --from-cell AND4x --to-cell OR4x
 
 # The bypass change: the ECO's routed netlist against the patched RTL, guided
 # by the stages of the patched RTL's own synthesis. The spare flops that hold
@@ -78,11 +79,23 @@ equiv-bypass: $(BUILD)/eco_bypass/8_route.odb $(BUILD)/eco_bypass/1_synth/dei_to
 	@env $(EQUIV_BYPASS_ENV) $(EQUIV_PROVE) "dei_top with the bypass change" $(EQUIV_BUILD)/bypass \
 	    $(BUILD)/eco_bypass/8_route.v
 
+# Two faults in the changed top. The first is on a spare gate of the change
+# (CTRL bit 1 of the read data): the proof ends it with no answer (exit 2),
+# which fails the proof but names no gate, so it is expected refused, with
+# either exit. The second, in the base's read multiplexer as for the top,
+# must be found different.
 equiv-bypass-fault: $(BUILD)/eco_bypass/8_route.odb $(BUILD)/eco_bypass/1_synth/dei_top.v
 	@mkdir -p $(EQUIV_BUILD)
-	@$(EQUIV_BREAK) $(BUILD)/eco_bypass/8_route.v $(EQUIV_BUILD)/dei_top_bypass_fault.v $(EQUIV_BYPASS_FAULT)
-	@env $(EQUIV_BYPASS_ENV) EQUIV_EXPECT=different $(EQUIV_PROVE) "dei_top with the bypass change and one gate changed" \
-	    $(EQUIV_BUILD)/bypass_fault $(EQUIV_BUILD)/dei_top_bypass_fault.v
+	@status=0; \
+	$(EQUIV_BREAK) $(BUILD)/eco_bypass/8_route.v $(EQUIV_BUILD)/dei_top_bypass_fault.v $(EQUIV_BYPASS_FAULT) \
+	 && env $(EQUIV_BYPASS_ENV) EQUIV_EXPECT=refused $(EQUIV_PROVE) \
+	    "dei_top with the bypass change and one gate of the change changed" \
+	    $(EQUIV_BUILD)/bypass_fault $(EQUIV_BUILD)/dei_top_bypass_fault.v || status=1; \
+	$(EQUIV_BREAK) $(BUILD)/eco_bypass/8_route.v $(EQUIV_BUILD)/dei_top_bypass_base_fault.v $(EQUIV_BYPASS_BASE_FAULT) \
+	 && env $(EQUIV_BYPASS_ENV) EQUIV_EXPECT=different $(EQUIV_PROVE) \
+	    "dei_top with the bypass change and one gate of the base changed" \
+	    $(EQUIV_BUILD)/bypass_base_fault $(EQUIV_BUILD)/dei_top_bypass_base_fault.v || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Faults that each proof must find

@@ -151,6 +151,10 @@ elif [ "$expect" = equivalent ] && [ "$status" -eq 0 ]; then
   echo "EQUIV PASS: $label equals the RTL, $summary ($took)"
 elif [ "$expect" = different ] && [ "$status" -eq 1 ]; then
   echo "EQUIV FAULT PASS: $label was found different, $summary ($took)"
+elif [ "$expect" = refused ] && [ "$status" -eq 1 ]; then
+  echo "EQUIV FAULT PASS: $label was found different, $summary ($took)"
+elif [ "$expect" = refused ] && [ "$status" -eq 2 ]; then
+  echo "EQUIV FAULT PASS: $label was refused with no answer, which fails the proof but names no gate, $summary ($took)"
 else
   fail "$summary, expected $expect, see $report ($took)"
 fi

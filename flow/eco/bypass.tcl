@@ -130,6 +130,26 @@ proc take_spare {kind point {master *}} {
   return $best
 }
 
+# A net that crosses the die passes a spare BUFx4 every repeater_reach um at
+# most, since one BUFx4 over 285 um left 0.47 ns of slew at SS, against the
+# 0.32 ns that sign-off allows. Returns the last net, which reaches the point.
+set repeater_reach 100.0
+proc repeat_to {net from to name} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set microns [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set span [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $microns}]
+  set count [expr {int(ceil($span / $::repeater_reach)) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {double($index) / ($count + 1)}]
+    set point [list [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]]
+    set repeater [take_spare buf_ $point BUFx4*]
+    join_pin $repeater A $net
+    set net [output_net $repeater ${name}_$index]
+  }
+  return $net
+}
+
 # Of the nets of one function, the one whose pins and the point span the
 # smallest box: every touched net is routed again in full, so a long net
 # from a weak driver would take a new detour
@@ -290,20 +310,24 @@ join_pin $copy D [output_net $copy_next eco_copy_next]
 # The output unit takes its other tile copies in the west, beside the
 # fallback, and blends in the east. The copy is held in the east, so that the
 # weights' paths stay short, and out_start and the start copy cross the die
-# once each, on buffers of their own that leave the west nets as they were.
+# once each, on buffers of their own that leave the west nets as they were,
+# with repeaters on the way.
 set weight_point [net_centre [find_net [lindex [nets_of weights] 0]]]
 set west_point   [centre [register_inst {u_vout.fb_motion_th\[0\]$}]]
+
+set output [take_spare clk $weight_point]
+set output_qn [[$output findITerm QN] getNet]
 
 set out_launch [take_spare buf_ $west_point BUFx4*]
 join_pin $out_launch A [nearest_net [nets_of out_start] [centre $out_launch]]
 set out_start_net [output_net $out_launch eco_out_start]
+set out_start_net [repeat_to $out_start_net [centre $out_launch] [centre $output] eco_out_start]
 
 set copy_launch [take_spare buf_ [centre $copy] BUFx4*]
 join_pin $copy_launch A $copy_qn
 set copy_east [output_net $copy_launch eco_copy_east]
+set copy_east [repeat_to $copy_east [centre $copy_launch] [centre $output] eco_copy_east]
 
-set output [take_spare clk $weight_point]
-set output_qn [[$output findITerm QN] getNet]
 set out_invert [take_spare inv_ [centre $output]]
 join_pin $out_invert A $out_start_net
 set not_out_start_net [output_net $out_invert eco_not_out_start]

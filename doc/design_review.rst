@@ -334,3 +334,18 @@ fix and the test or run that covers it.
        ``+test=bypass_reset_core`` and ``+test=bypass_mid_tile``; the
        assertion ``bypass_hold``; the sign-off of ``dei_top_bypass`` and its
        own checks.
+   * - E7
+     - Found after the review, by the scan shift check of the changed top,
+       against row E6's finding on scan mode: a weight flip-flop's buffer fed
+       both the next scan input of its chain and the blend, and the connect
+       step moved the whole buffer behind the forced weight's OR2, so chain
+       17 passed the OR gate and shifted data would be forced by the output
+       copy.
+     - serious
+     - A buffer that leads to a scan input and to logic stays on its flop,
+       and only the logic behind it moves to the forced bit. The change then
+       touches 86 nets in place of 72 (96 once the crossings were repeated,
+       run bypass_eco_01).
+     - Scan shift simulation through every chain of the changed top (``make
+       signoff-checks-bypass``), whose trace stopped at chain 17 on the first
+       layout of the change and passes on this one (run bypass_eco_01).

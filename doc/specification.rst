@@ -580,7 +580,8 @@ requests that meet are given in the interface specification, section Revision
 with CTRL.BYPASS.
 
 The change takes three flip-flops, each on the branch of the logic it joins,
-and 32 gates of the spares. The table lists the registers.
+and 37 gates of the spares, five of them repeaters on the two nets that cross
+the die to the blend. The table lists the registers.
 
 ===================================== ========== =====================================
 Register                              Clock      Next state

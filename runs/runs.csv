@@ -52,3 +52,9 @@ signoff_tile_08,dei_tile,signoff,28.4,0.0,2.2,,,0,4904,73.7,26503,"whole sign-of
 signoff_top_09,dei_top,signoff,33.3,0.0,5.4,,37,0,94003,62.3,,"whole sign-off (make signoff SIGNOFF_FLAGS=--record) of the layout of top_route_22; SIGNOFF PASS, own checks passed (flat timing +22.7 / +4.8 ps, insertion clk 434.5, aclk 391.8, gated branch 374.5 ps, idle power 7.4%, SLVT 18.8%)"
 signoff_tile_09,dei_tile,signoff,28.4,0.0,2.2,,,0,4904,73.7,26503,"release sign-off (make signoff SIGNOFF_FLAGS=--release) in a clean clone of commit ee00d5d built from an empty build folder; SIGNOFF PASS with the record check, mutants 28 of 30 and 18 of 20 with the top's bench alone; tile DEF equal to tile_route_02's; release 1.1"
 signoff_top_10,dei_top,signoff,33.3,0.0,5.4,,37,0,94003,62.5,,"release sign-off (make signoff SIGNOFF_FLAGS=--release) in a clean clone of commit ee00d5d built from an empty build folder; SIGNOFF PASS with the record check (20 of 20), every own check passed; DEF equal to top_route_22's; make handoff and make handoff-check passed (port timing within 1.57 ps of the flat design); release 1.1"
+tile_route_03,dei_tile,route,9.5,0.0,5.8,,,0,4966,74.7,27079,"as tile_route_02 with 15 fixed spare clusters (345 cells, 44.4 um2) placed after the timing-driven placement, two free sites beside each spare; sign-off setup +15.3 and hold +5.6 ps (signoff_tile_10); layout of release 1.2"
+top_route_23,dei_top,route,17.0,,3.7,,96,0,94160,62.6,100737,"as top_route_22 with 64 fixed spare clusters (1,426 cells, 169.0 um2), spare flops spliced into their chains before repair, port nets held with their buffers, and the port registers of clk balanced at the clock-tree stage (75 delay buffers); receiver setup +17.0 and hold +3.7 ps after the ECO stage; sign-off setup +35.3 and hold +5.2 ps, port skew 35.3 ps (signoff_top_11); layout of release 1.2"
+bypass_eco_01,dei_top_bypass,eco,17.0,,3.7,,,0,94160,62.6,100737,"CTRL.BYPASS made on the routed top of top_route_23 from 40 spares (five of them repeaters), 96 nets routed with every other net held, no violation, 1,570 um of wire added; the change's own paths setup +66.4 and hold +6.7 ps in the stage; a first layout (72 nets) passed a chain through a forced weight gate, and a second (86 nets) broke the slew limit on its die crossings; revision of release 1.2"
+signoff_tile_10,dei_tile,signoff,15.3,0.0,5.6,,,0,4966,74.7,27079,"record sign-off (signoff run --record) of tile_route_03 in a clone of 2382dbc built from an empty build folder; SIGNOFF PASS, mutants 30 of 30 and 20 of 20 with the tile's bench (28 of 30 and 18 of 20 by the top's bench alone)"
+signoff_top_11,dei_top,signoff,35.3,0.0,5.2,,96,0,94160,62.6,100737,"record sign-off (signoff run --record) of top_route_23 in the same clone; SIGNOFF PASS; own checks passed (flat timing +9.7 / +5.3 ps, insertion clk 431.1, aclk 408.1, gated branch 368.9 ps, idle power 7.6%, SLVT 11.6%, chains 8,996, 9,020 and 496)"
+signoff_top_bypass_01,dei_top_bypass,signoff,34.9,0.0,5.2,,,0,94160,62.6,100737,"record sign-off (signoff run --record) of bypass_eco_01 in the clone of signoff_top_11, after two failed layouts of the change (a chain through a forced gate, found by the scan shift check; 0.47 ns of slew on the die crossings, found by the electrical check); SIGNOFF PASS, frozen items and goals met (0 cells added, removed, moved or resized), port skew 36.8 ps; own checks on the revision passed"

@@ -17,20 +17,24 @@ The clock, reset, AXI4-Lite, interrupt and test pins lie on the north edge.
 Signals route on M2 to M7 over the whole block, tiles included, and M8 and M9
 carry power only.
 
-These notes describe release 1.1, commit ee00d5d. Each figure below is given
-with the run that produced it. The layout of release 1.1 is that of run
-top_route_22, the routed top after its ECO stage, with the tile of run
-tile_route_02. A clean clone of the commit, built from an empty build folder,
-passed the release sign-off of both levels (runs signoff_tile_09 and
-signoff_top_10), and its hand-off views were written and checked in the same
-clone.
+These notes describe release 1.2, commit 405619f, and its revision with
+CTRL.BYPASS (section 8). Each figure below is given with the run that
+produced it. The layout of release 1.2 is that of run top_route_23, the
+routed top after its ECO stage, with the tile of run tile_route_03. A clean
+clone of the commit, built from an empty build folder, passed the release
+sign-off of both levels and of the revision (runs signoff_tile_11,
+signoff_top_12 and signoff_top_bypass_02), and its hand-off views were
+written and checked in the same clone.
 
-Release 1.0 is kept as commit 4a3db8e, with the top of run top_route_13 and
-the same tile. Release 1.1 has the same ports, outline, pin edges and layers,
-clocks and constraints. Its top differs in three ways. Each bank selects the word that
-each of its readers asked for, so a feeder picks among three words rather
-than nine. The root clock gate is given the SLVT cell of the clock trees.
-The ECO stage repairs the top's input chains on the routed extraction.
+Release 1.2 has the ports, outline, pin edges and layers, clocks,
+constraints and RTL of release 1.1 (commit ee00d5d, top of run top_route_22,
+tile of run tile_route_02), which is kept, as is release 1.0 (commit
+4a3db8e). Its base layers differ in two ways. Both levels hold spare cells
+in fixed clusters, 345 in each tile and 1,426 in the top, for changes made
+on the metal layers alone (the specification, section Spare cells). The top's
+clock-tree stage delays the leaves whose ``vin`` and ``vout`` port registers
+are clocked early, so that those registers lie within the port skew that the
+budgets allow.
 
 Clocks
 ======
@@ -43,23 +47,24 @@ one ``clk`` period and have no synchronizer.
 
 The SoC balances its clock tree against the block's clock pins. The insertion
 from a pin to the registers, through the top's tree and a tile's tree, belongs
-to the block. The table gives it for run top_route_22, as measured by
+to the block. The table gives it for run top_route_23, as measured by
 ``make measure-insertion`` on the routed netlists and parasitics of the top
-and the tile in the release sign-off (run signoff_top_10). The figures are
+and the tile in the build of the release clone. The figures are
 late arrivals of the rising edge with the constraints' derates.
 Registers and SRAM clock pins are both counted as sinks.
 
 ================================ ========= ======== ========= ======== ========
 Clock                            SS latest SS mean  FF latest FF mean  SS limit
 ================================ ========= ======== ========= ======== ========
-``clk``, 76,485 sinks            434.5 ps  386.6 ps 285.1 ps  246.4 ps 650 ps
-``aclk``, 492 sinks              391.8 ps  391.0 ps 246.5 ps  245.3 ps 765 ps
-Gated branch, from the root gate 374.5 ps           252.4 ps           400 ps
-Latest register in a tile        409.3 ps           261.3 ps
+``clk``, 76,974 sinks            431.1 ps  388.0 ps 285.2 ps  247.2 ps 650 ps
+``aclk``, 496 sinks              408.1 ps  406.1 ps 254.7 ps  253.1 ps 765 ps
+Gated branch, from the root gate 368.9 ps           251.4 ps           400 ps
+Latest register in a tile        409.8 ps           263.1 ps
 ================================ ========= ======== ========= ======== ========
 
-The latest ``clk`` sink is a read register of band 3's bank, in the top, at
-both corners. The latest register inside a tile is in tile 1 at SS and in
+The sinks count the spare flip-flops, which are clocked. The latest ``clk``
+sink is a write data register of the weight path's first SRAM, in the top,
+at both corners. The latest register inside a tile is in tile 1 at SS and in
 tile 4 at FF.
 
 The next table gives the skew at the crossing registers in the same run. The
@@ -69,10 +74,10 @@ the register paths from one clock to the other.
 ====== =========== ================ ================= ========== =========
 Corner Crossing    Launch registers Capture registers Least skew Most skew
 ====== =========== ================ ================= ========== =========
-SS     clk to aclk 7                41                -18.1 ps   +17.0 ps
-SS     aclk to clk 140              516               -19.2 ps   +15.7 ps
-FF     clk to aclk 7                41                -23.9 ps   +2.4 ps
-FF     aclk to clk 139              516               -9.4 ps    +23.7 ps
+SS     clk to aclk 6                41                -14.9 ps   +22.6 ps
+SS     aclk to clk 140              516               -46.8 ps   +26.6 ps
+FF     clk to aclk 6                41                -21.4 ps   -7.6 ps
+FF     aclk to clk 140              516               -23.8 ps   +33.3 ps
 ====== =========== ================ ================= ========== =========
 
 The constraints take the two clocks as aligned at the pins. If ``aclk``
@@ -173,17 +178,17 @@ pins and the top's cells, and a tile takes 0.5% (3.5 mV), from its M6 pins to
 its cells. The drop in the SoC up to its bumps is outside this budget.
 
 The table gives the power and drop figures with the run of each. Run
-signoff_top_10 is the release sign-off of the layout of run top_route_22, and
-run signoff_tile_09 that of the tile.
+signoff_top_12 is the release sign-off of the layout of run top_route_23, and
+run signoff_tile_11 that of the tile of run tile_route_03.
 
 =========================================== =============== ===============
 Figure                                      Value           Run
 =========================================== =============== ===============
-Full-load power at TT (``test=workload``)   362.2 mW        signoff_top_10
-Eight tiles within it, 9.615 mW each        76.9 mW         signoff_tile_09
-Current in each rail at full load, at 0.7 V 517 mA          signoff_top_10
-Static drop at the top, VDD and VSS         1.91% and 2.17% signoff_top_10
-Static drop in a tile, VDD and VSS          0.10% and 0.09% signoff_tile_09
+Full-load power at TT (``test=workload``)   360.3 mW        signoff_top_12
+Eight tiles within it, 9.309 mW each        74.5 mW         signoff_tile_11
+Current in each rail at full load, at 0.7 V 515 mA          signoff_top_12
+Static drop at the top, VDD and VSS         1.91% and 2.17% signoff_top_12
+Static drop in a tile, VDD and VSS          0.11% and 0.09% signoff_tile_11
 =========================================== =============== ===============
 
 The rail current is the full-load power divided by the TT supply. The SRAMs
@@ -191,10 +196,10 @@ count in power and drop with the internal power of their Liberty views, to
 which the sign-off adds a fixed figure for each macro from its limits
 (``signoff/dei_top.limits.toml``). It is 4 mW for each 256 x 64 and
 128 x 64 macro and 7 mW for each 256 x 128 macro, 138 mW for the 30. With the clock
-running and no work, the standard cells draw 7.4% of their full-load power
-(10.57 of 143.37 mW at TT, from gate-level activity of the routed netlists
-of run top_route_22, ``make measure-power`` in the release sign-off of run
-signoff_top_10).
+running and no work, the standard cells draw 7.6% of their full-load power
+(10.67 of 141.14 mW at TT, from gate-level activity of the routed netlists
+of run top_route_23, ``make measure-power`` in the build of the release
+clone).
 
 M8 and M9 carry straps of 2 um for each rail at a pitch of 6.48 um over the
 whole die, with the VDD and VSS straps 1 um apart. The M9 straps run north to
@@ -228,25 +233,27 @@ run through the tiles, two a tile, and chains 16 to 18 through the top. Chain
 c runs from ``scan_in[c]`` to ``scan_out[c]``, and all test pins lie on the
 north edge.
 
-The table gives the chains as traced on the routed netlist of run top_route_22
-by the scan shift check of the release sign-off of run signoff_top_10
+The table gives the chains as traced on the routed netlist of run top_route_23
+by the scan shift check in the build of the release clone
 (``tb/scan/scan_chains.py trace``). ASAP7's scan flip-flop has only an
-inverting output, so a chain of odd length inverts its data.
+inverting output, so a chain of odd length inverts its data. The chains
+count the spare flip-flops, 45 in each tile and 133 in the top (65 on the
+free ``clk`` tree, 64 on the gated tree and 4 on ``aclk``).
 
 ========== =========================== ===== ========== =======
 Chain c    Path                        Clock Flip-flops Inverts
 ========== =========================== ===== ========== =======
-0, 2 to 14 chain 0 of tile c / 2       clk   3,660      no
-1, 3 to 15 chain 1 of tile (c - 1) / 2 clk   3,661      yes
-16         top                         clk   8,943      yes
-17         top                         clk   8,944      no
-18         top                         aclk  492        no
+0, 2 to 14 chain 0 of tile c / 2       clk   3,683      yes
+1, 3 to 15 chain 1 of tile (c - 1) / 2 clk   3,683      yes
+16         top                         clk   8,996      no
+17         top                         clk   9,020      no
+18         top                         aclk  496        no
 ========== =========================== ===== ========== =======
 
 In shift the tester drives ``scan_mode`` and ``scan_en`` high, and ``clk`` and
 ``aclk`` in phase at 100 MHz. ``scan_mode`` holds both synchronized resets
 inactive and opens all clock gates, whatever the reset pins do. The longest
-chain takes 8,944 cycles (89.4 us) to load. In shift all ports but the clocks
+chain takes 9,020 cycles (90.2 us) to load. In shift all ports but the clocks
 and resets have 30% of the 10 ns period (3,000 ps) outside the block, with the
 drivers and loads of section 4.
 
@@ -291,9 +298,9 @@ Its header names the sources with their checksums and the reference registers
 with their arrivals at that corner. Input checks equal the flow's. Output
 checks lose the clock reconvergence credit that the flow's check takes between
 the launching register and the reference, so they are pessimistic by up to
-about 50 ps at SS on the top (49.4 ps at SS, 36.1 ps at TT and 26.1 ps at FF
-in the hand-off of release 1.1, made beside run signoff_top_10 on the layout
-of run top_route_22, and 9.5 ps on the tile).
+about 50 ps at SS on the top (51.3 ps at SS, 37.3 ps at TT and 25.9 ps at FF
+in the hand-off of release 1.2, made in the release clone on the layout of
+run top_route_23, and 11.2 ps on the tile).
 Each file states its largest credit. A file enters the hand-off only after a
 second session has timed the routed level on it and matched the flow's port
 slacks, the inputs equal and the outputs within the credit.
@@ -301,6 +308,56 @@ slacks, the inputs equal and the outputs within the credit.
 ``make handoff-check`` compares the port timing of the top's SS view with the
 flat design, within 10 ps, and the LEF pins of both levels with their GDS. The
 Casiquiare-DEI hand-off views notes give the method and the results.
+
+``make handoff`` also writes the same set for the revision with CTRL.BYPASS
+(section 8) to ``build/handoff/bypass/``, with a manifest of its own: the
+changed top's files from its routed layout, and the tile's, which are those
+of the base. ``make handoff-check`` checks both sets.
+
+Revision with CTRL.BYPASS
+=========================
+
+The revision is release 1.2's top with one change of function, made on its
+routed layout in metal only (run bypass_eco_01). CTRL bit 1, BYPASS, sends a
+tile with the blend's weight taken as 0, so that its luma is the fallback's
+FY and its chroma is unchanged, and ``ID`` reads 0x44454932. The interface
+specification (section Revision with CTRL.BYPASS) gives the register, its
+resets and the requests that meet.
+
+For the SoC the revision is the base with other views. Its ports, pins, pin
+order, outline, LEF pins, layers, clocks, budgets and constraints are those
+of release 1.2, and its base layers are release 1.2's, cell for cell: the
+sign-off of the revision checks the ports, pins, outline and base layers
+against release 1.2's routed top and V7 to M9 unchanged, and no cell added,
+removed, moved or resized. The change joins 40 spare cells, among them three
+spare flip-flops on the ``aclk``, gated and free ``clk`` branches, and
+routes 96 nets again below V7; no other net's wiring changes. The block's
+tile count, latency and ``tile_cycles`` do not change.
+
+The table gives the revision's figures beside the base's, each with its
+run.
+
+=================================== ====================== ====================== ================
+Figure                              Release 1.2            Revision               Runs
+=================================== ====================== ====================== ================
+Setup at SS, hold at FF             +35.3 ps, +5.2 ps      +34.9 ps, +5.2 ps      signoff_top_12,
+                                                                                  signoff_top_bypass_02
+Port skew at SS                     35.3 ps                36.8 ps                the same
+Flat setup at SS, hold at FF        +9.7 ps, +5.3 ps       +9.7 ps, +5.3 ps       own checks
+Insertion, clk, aclk, gated branch  431.1, 408.1, 368.9 ps 433.2, 408.2, 371.0 ps own checks
+Full-load power at TT               360.3 mW               360.3 mW               signoff_top_12,
+                                                                                  signoff_top_bypass_02
+Idle over full-load power           7.6% (10.67 mW)        7.6% (10.71 mW)        own checks
+Static drop, VDD and VSS            1.91%, 2.17%           1.91%, 2.17%           the same
+Routed wire                         1.493 m                1.495 m                the same
+Spare cells in use                  0 of 1,426             40 of 1,426            own checks
+=================================== ====================== ====================== ================
+
+The own checks are those that ``make signoff`` ran in the same call as the
+sign-off runs, on the base and on the revision. The revision's insertion at
+the latest ``clk`` sink is 2.1 ps longer and its port skew 1.5 ps larger,
+within 0.2 ps of the 37 ps that sign-off allows, while no clock net's wiring
+changed (``make eco-bypass-wiring``); the cause was not traced.
 
 Limitations
 ===========
@@ -315,27 +372,33 @@ The views and figures above have the limits below.
   cell delays, which leaves out glitch power. Both are therefore estimates. The drop is static alone, and
   no electromigration limit is judged.
 * The kit has no antenna rules, and no antenna check was made.
-* DRC is judged on a sample of the die's windows as sign-off draws them, 314
-  of 1,568 in run signoff_top_10. Markers of 14 rules that the kit's stock
-  blocks also break are not judged.
+* DRC is judged on a sample of the die's windows as sign-off draws them,
+  314 of 1,568 in run signoff_top_12, and 314 of 1,568 of the revision
+  in run signoff_top_bypass_02. Markers of rules that the kit's stock blocks
+  also break are not judged.
 * The kit has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, no device was extracted, and the tiles were traced to their
   pins.
 * One set of RC rules serves the slow and the fast corner.
 * Only the shift mode is constrained. A capture cycle is timed by no mode,
   and no test patterns or fault coverage are given. The shift simulation
-  passed on the routed netlists of run top_route_22 and of the tile, in the
-  release sign-off of run signoff_top_10.
-* Flat timing (``make measure-timing`` in the release sign-off of run
-  signoff_top_10) places the port budgets against the top's own registers,
+  passed on the routed netlists of run top_route_23, of the revision and of
+  the tile, in the build of the release clone.
+* Flat timing (``make measure-timing`` in the build of the release clone,
+  on the layout of run top_route_23) places the port budgets against the
+  top's own registers,
   as the top's sign-off and views do, and holds the clock gates' test
   enables low in the shift mode so that every register is clocked. The
   gates' enable checks in the shift mode are therefore not judged flat. Its
-  worst figures are +22.7 ps of setup at SS and +4.8 ps of hold at FF, and
-  +45.8 ps of setup and +31.3 ps of hold on the paths across the tiles'
-  edges.
+  worst figures are +9.7 ps of setup at SS and +5.3 ps of hold at FF, and
+  +40.2 ps of setup and +34.1 ps of hold on the paths across the tiles'
+  edges. The worst setup path lies inside a tile, from an activation
+  register to a product register, as in the tile's own flow extraction
+  (+9.5 ps, against +15.3 ps in the tile's sign-off, run signoff_tile_10).
 * The hand-off and its checks ran in the clone of the release sign-off (runs
-  signoff_tile_09 and signoff_top_10), on the layouts of runs top_route_22
-  and tile_route_02. The port timing of the top's SS view lay within 1.57 ps
-  of the flat design at the 30 sampled ports, and the LEF pins equal the GDS
-  at both levels.
+  signoff_tile_11, signoff_top_12 and signoff_top_bypass_02), on the layouts
+  of runs top_route_23 and tile_route_03 and of the revision. The port
+  timing of the top's SS view lay within 1.35 ps of the flat design
+  at the 30 sampled ports for the base, and within 1.36 ps for the revision,
+  and the LEF
+  pins equal the GDS at both levels.

@@ -58,3 +58,6 @@ bypass_eco_01,dei_top_bypass,eco,17.0,,3.7,,,0,94160,62.6,100737,"CTRL.BYPASS ma
 signoff_tile_10,dei_tile,signoff,15.3,0.0,5.6,,,0,4966,74.7,27079,"record sign-off (signoff run --record) of tile_route_03 in a clone of 2382dbc built from an empty build folder; SIGNOFF PASS, mutants 30 of 30 and 20 of 20 with the tile's bench (28 of 30 and 18 of 20 by the top's bench alone)"
 signoff_top_11,dei_top,signoff,35.3,0.0,5.2,,96,0,94160,62.6,100737,"record sign-off (signoff run --record) of top_route_23 in the same clone; SIGNOFF PASS; own checks passed (flat timing +9.7 / +5.3 ps, insertion clk 431.1, aclk 408.1, gated branch 368.9 ps, idle power 7.6%, SLVT 11.6%, chains 8,996, 9,020 and 496)"
 signoff_top_bypass_01,dei_top_bypass,signoff,34.9,0.0,5.2,,,0,94160,62.6,100737,"record sign-off (signoff run --record) of bypass_eco_01 in the clone of signoff_top_11, after two failed layouts of the change (a chain through a forced gate, found by the scan shift check; 0.47 ns of slew on the die crossings, found by the electrical check); SIGNOFF PASS, frozen items and goals met (0 cells added, removed, moved or resized), port skew 36.8 ps; own checks on the revision passed"
+signoff_tile_11,dei_tile,signoff,15.3,0.0,5.6,,,0,4966,74.7,27079,"release sign-off (make signoff SIGNOFF_FLAGS=--release) in a clean clone of commit 405619f built from an empty build folder; SIGNOFF PASS with the lock and record checks, mutants 28 of 30 and 18 of 20 with the top's bench alone; tile DEF matched the committed digest; release 1.2"
+signoff_top_12,dei_top,signoff,35.3,0.0,5.2,,96,0,94160,62.6,100737,"release sign-off in the same call and clone; SIGNOFF PASS with the lock and record checks, mutants 29 of 30 and 20 of 20; every own check passed (flat timing +9.7 / +5.3 ps, insertion clk 431.1, aclk 408.1, gated branch 368.9 ps, idle power 7.6%, SLVT 11.6%); DEF matched the committed digest; make handoff and make handoff-check passed (port timing within 1.35 ps of the flat design); release 1.2"
+signoff_top_bypass_02,dei_top_bypass,signoff,34.9,0.0,5.2,,,0,94160,62.6,100737,"release sign-off of the CTRL.BYPASS revision in the same call and clone; SIGNOFF PASS with the lock and record checks, frozen items and goals met, 96 nets rerouted, mutants 27 of 30 and 19 of 20 with its twelve own runs; own checks on the revision passed; its hand-off check passed (port timing within 1.36 ps); revision of release 1.2"

@@ -54,7 +54,7 @@ $(SCAN_CELLS): $(CELL_MODELS)
 # The tile's chains are stitched with its clock tree, so the netlist comes
 # from the routed database (written with the views)
 SCAN_TILE_NETLIST ?= $(BUILD)/tile/views/dei_tile.v
-SCAN_TOP_NETLIST  ?= $(BUILD)/top/7_eco.v
+SCAN_TOP_NETLIST  ?= $(BUILD)/top/8_recover.v
 SCAN_TRACE        := python3 tb/scan/scan_chains.py
 SCAN_TILE         := $(CHECKS_BUILD)/scan_tile
 SCAN_TOP          := $(CHECKS_BUILD)/scan_top

@@ -13,7 +13,7 @@ EQUIV_BUDGET ?= 600
 EQUIV_TILE_SYNTH := $(BUILD)/tile/1_synth/dei_tile.v
 EQUIV_TILE_ROUTE := $(BUILD)/tile/views/dei_tile.v
 EQUIV_TOP_SYNTH  := $(BUILD)/top/1_synth/dei_top.v
-EQUIV_TOP_ROUTE  := $(BUILD)/top/7_eco.v
+EQUIV_TOP_ROUTE  := $(BUILD)/top/8_recover.v
 
 EQUIV_ENV = THREADS=$(THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_REMOVE_PORTS=scan_out
 
@@ -68,7 +68,7 @@ equiv-tile-route: $(BUILD)/tile/views/dei_tile_ss.lib
 equiv-top-synth: $(EQUIV_TOP_SYNTH)
 	@env $(EQUIV_TOP_ENV) $(EQUIV_PROVE) "dei_top synthesized" $(EQUIV_BUILD)/top_synth $<
 
-equiv-top-route: $(BUILD)/top/7_eco.odb
+equiv-top-route: $(BUILD)/top/8_recover.odb
 	@env $(EQUIV_TOP_ENV) $(EQUIV_PROVE) "dei_top routed" $(EQUIV_BUILD)/top_route $(EQUIV_TOP_ROUTE)
 
 # ------------------------------------------------------------------------------
@@ -109,7 +109,7 @@ equiv-tile-fault: $(BUILD)/tile/views/dei_tile_ss.lib
 	@env $(EQUIV_TILE_ENV) EQUIV_EXPECT=different $(EQUIV_PROVE) "dei_tile routed with one gate changed" \
 	    $(EQUIV_BUILD)/tile_fault $(EQUIV_BUILD)/dei_tile_fault.v
 
-equiv-top-fault: $(BUILD)/top/7_eco.odb
+equiv-top-fault: $(BUILD)/top/8_recover.odb
 	@mkdir -p $(EQUIV_BUILD)
 	@$(EQUIV_BREAK) $(EQUIV_TOP_ROUTE) $(EQUIV_BUILD)/dei_top_fault.v $(EQUIV_TOP_FAULT)
 	@env $(EQUIV_TOP_ENV) EQUIV_EXPECT=different $(EQUIV_PROVE) "dei_top routed with one gate changed" \

@@ -53,7 +53,7 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

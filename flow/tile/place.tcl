@@ -62,7 +62,11 @@ source $::env(FLOW_COMMON)/spares.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+# The repair's last step sizes every cell for area and power as well as
+# slack, on paths that met too. It gave away 12 ps at the routing stage of
+# release 1.2 and half the SLVT cells over three stages, so it is left out at
+# every stage and power is recovered once, after routing, to a guard.
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
 detailed_placement
 optimize_mirroring

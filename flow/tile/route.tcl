@@ -8,7 +8,7 @@
 # ------------------------------------------------------------------------------
 
 set layer_adjustment 0.25   ;# share of each layer's tracks held back in global routing
-set setup_margin     0      ;# ps
+set setup_margin     20     ;# ps, the global routes read about 16 ps under sign-off
 set hold_margin      5      ;# ps
 
 # ------------------------------------------------------------------------------
@@ -36,7 +36,7 @@ set_global_routing_layer_adjustment M2-M6 $layer_adjustment
 global_route -congestion_report_file $reports/congestion.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental

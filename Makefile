@@ -71,16 +71,16 @@ top-check: $(BUILD)/top/4_place.odb flow/check_floorplan.tcl flow/top/floorplan_
 # SLVT share across the hierarchy
 # ==============================================================================
 
-VT_TOP_DEF ?= $(BUILD)/top/7_eco.def
-VT_SHARE = python3 flow/check_vt_share.py $(VT_TOP_DEF) --block dei_tile $(BUILD)/tile/6_route.def
+VT_TOP_DEF ?= $(BUILD)/top/8_recover.def
+VT_SHARE = python3 flow/check_vt_share.py $(VT_TOP_DEF) --block dei_tile $(BUILD)/tile/7_recover.def
 
 .PHONY: vt-share vt-share-faults
 
-vt-share: $(BUILD)/top/7_eco.odb $(BUILD)/tile/6_route.odb
+vt-share: $(BUILD)/top/8_recover.odb $(BUILD)/tile/7_recover.odb
 	$(VT_SHARE)
 
 # The routed cells against a limit of 5% must fail
-vt-share-faults: $(BUILD)/top/7_eco.odb $(BUILD)/tile/6_route.odb
+vt-share-faults: $(BUILD)/top/8_recover.odb $(BUILD)/tile/7_recover.odb
 	@if $(VT_SHARE) --limit 5 > $(BUILD)/vt_share_fault.log; then \
 	    echo "VT SHARE FAULTS FAIL: a limit of 5% passed"; exit 1; \
 	else \
@@ -119,6 +119,7 @@ ci-tile:
 	python3 flow/check_slack.py dei_tile place $(BUILD)/tile/reports/4_place/worst_slack.rpt
 	python3 flow/check_slack.py dei_tile route $(BUILD)/tile/reports/6_route/worst_slack.rpt --hold \
 	    --drc $(BUILD)/tile/reports/6_route/drc.rpt
+	python3 flow/check_slack.py dei_tile recover $(BUILD)/tile/reports/7_recover/worst_slack.rpt --hold
 	signoff run signoff/dei_tile.toml -j $(CI_JOBS) --early $(BUILD)/tile/4_place.def --out $(CI_OUT)/tile_early
 	$(MAKE) equiv-tile scan-shift-tile
 
@@ -128,6 +129,7 @@ ci-top: ci-tile
 	python3 flow/check_slack.py dei_top place $(BUILD)/top/reports/4_place/worst_slack.rpt
 	python3 flow/check_slack.py dei_top eco $(BUILD)/top/reports/7_eco/worst_slack.rpt --hold \
 	    --drc $(BUILD)/top/reports/7_eco/drc.rpt
+	python3 flow/check_slack.py dei_top recover $(BUILD)/top/reports/8_recover/worst_slack.rpt --hold
 	signoff run signoff/dei_top.toml -j $(CI_JOBS) --early $(BUILD)/top/4_place.def --out $(CI_OUT)/top_early
 	$(MAKE) equiv-top scan-shift-top vt-share base-digest-check
 

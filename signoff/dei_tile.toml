@@ -8,8 +8,8 @@ design  = "designs/dei_tile.json"
 
 [files]
 synth = "build/tile/1_synth/dei_tile.v"
-def   = "build/tile/6_route.def"
-gds   = "build/tile/6_route.gds"
+def   = "build/tile/7_recover.def"
+gds   = "build/tile/7_recover.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -8,5 +8,5 @@ design  = "designs/dei_top.json"
 
 [files]
 synth = "build/top/1_synth/dei_top.v"
-def   = "build/top/7_eco.def"
-gds   = "build/top/7_eco.gds"
+def   = "build/top/8_recover.def"
+gds   = "build/top/8_recover.gds"

@@ -18,7 +18,7 @@ gds   = "build/eco_bypass/8_route.gds"
 # The change starts from the routed top of the base release, whose base
 # layers the ECO stage compares with their committed digest first
 [frozen]
-start  = "build/top/7_eco.def"
+start  = "build/top/8_recover.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "the change reconnects spare cells on the lower metal layers, so the base layers, the pins and the M8 and M9 grid stay as released"

@@ -9,8 +9,8 @@ BASE_DIGEST_WORK   ?= $(BUILD)/base_digest
 BASE_DIGEST_LEVELS := dei_top dei_tile
 
 # Routed DEF of each level, the top's after its timing ECO
-BASE_DIGEST_DEF_dei_top  ?= $(BUILD)/top/7_eco.def
-BASE_DIGEST_DEF_dei_tile ?= $(BUILD)/tile/6_route.def
+BASE_DIGEST_DEF_dei_top  ?= $(BUILD)/top/8_recover.def
+BASE_DIGEST_DEF_dei_tile ?= $(BUILD)/tile/7_recover.def
 
 .PHONY: base-digest base-digest-check base-digest-faults
 

@@ -63,4 +63,8 @@ FILL_CELLS   := $(foreach vt,$(VT_FLAVOURS),$(addsuffix _ASAP7_75t_$(VT_SUFFIX_$
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN*
 
 export PLATFORM_DIR TECH_LEF CELL_LEFS CELL_GDS KLAYOUT_TECH MACRO_LEFS LIBS_SS LIBS_TT LIBS_FF
-export SITE TAP_CELL TIE_LOW TIE_HIGH PORT_BUFFER FILL_CELLS DONT_USE
+# Cells that the power recovery never takes: the regular-Vt fast Liberty has
+# no arc from A to Y for these, so the fast corner would time them as open
+RECOVER_BARRED := XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R
+
+export SITE TAP_CELL TIE_LOW TIE_HIGH PORT_BUFFER FILL_CELLS DONT_USE RECOVER_BARRED

@@ -6,7 +6,7 @@
 ECO_BUILD   := $(BUILD)/eco_bypass
 ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_LOGS    := $(ECO_BUILD)/logs
-ECO_START   := $(BUILD)/top/7_eco
+ECO_START   := $(BUILD)/top/8_recover
 ECO_DIGEST  := flow/digest/dei_top.digest
 ECO_NETS    := $(ECO_BUILD)/eco_nets.txt
 

@@ -18,8 +18,8 @@ HANDOFF_TIME_LIMIT ?= 1200
 
 # The stage whose database the views were written from, and whose GDS goes
 # with them. The top's views and GDS are taken after its timing ECO.
-HANDOFF_STAGE_dei_tile ?= 6_route
-HANDOFF_STAGE_dei_top  ?= 7_eco
+HANDOFF_STAGE_dei_tile ?= 7_recover
+HANDOFF_STAGE_dei_top  ?= 8_recover
 
 HANDOFF_DB_dei_tile    ?= $(BUILD)/tile/$(HANDOFF_STAGE_dei_tile).odb
 HANDOFF_GDS_dei_tile   ?= $(BUILD)/tile/$(HANDOFF_STAGE_dei_tile).gds

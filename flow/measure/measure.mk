@@ -11,8 +11,8 @@ MEASURE_BUILD := $(BUILD)/measure
 
 # The flat design: the top's routed netlist and parasitics, and the tile's
 # netlist and parasitics read once for each tile instance
-MEASURE_TOP_NETLIST  ?= $(BUILD)/top/7_eco.v
-MEASURE_TOP_SPEF     ?= $(BUILD)/top/7_eco.spef
+MEASURE_TOP_NETLIST  ?= $(BUILD)/top/8_recover.v
+MEASURE_TOP_SPEF     ?= $(BUILD)/top/8_recover.spef
 MEASURE_TILE_NETLIST ?= $(BUILD)/tile/views/dei_tile.v
 MEASURE_TILE_SPEF    ?= $(BUILD)/tile/views/dei_tile.spef
 MEASURE_MACRO_LIBS   := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeram_256x128.lib

@@ -15,7 +15,7 @@ TILE_NETLIST := $(TILE_BUILD)/1_synth/dei_tile.v
 TILE_ENV = DESIGN_TOP=dei_tile FLOW_COMMON=flow/common FLOW_SDC=$(TILE_SDC) \
            SCAN_ENABLE=scan_en SCAN_CHAINS=2 THREADS=$(THREADS)
 
-.PHONY: tile tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-gds tile-views tile-picture tile-check tile-early tile-clean tile-stage-slack
+.PHONY: tile tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-recover tile-gds tile-views tile-picture tile-check tile-early tile-clean tile-stage-slack
 
 tile: tile-gds tile-views tile-check tile-picture
 
@@ -93,13 +93,27 @@ $(TILE_BUILD)/6_route.odb: $(call stamp,tile_route,$(TILE_BUILD)/5_cts.odb $(TIL
 	@cat $(TILE_REPORTS)/6_route/worst_slack.rpt $(TILE_REPORTS)/6_route/tns.rpt
 
 # ------------------------------------------------------------------------------
+# 7 Power recovery: threshold voltage swaps on the routed extraction
+# ------------------------------------------------------------------------------
+
+tile-recover: $(TILE_BUILD)/7_recover.odb
+
+$(TILE_BUILD)/7_recover.odb: $(call stamp,tile_recover,$(TILE_BUILD)/6_route.odb $(TILE_SDC) flow/tile/recover.tcl \
+                               flow/common/recover_power.tcl flow/common/extract.tcl)
+	env $(TILE_ENV) STAGE_IN=$(TILE_BUILD)/6_route STAGE_OUT=$(TILE_BUILD)/7_recover \
+	    STAGE_REPORTS=$(TILE_REPORTS)/7_recover \
+	    $(PNR) -log $(TILE_LOGS)/7_recover.log flow/tile/recover.tcl > /dev/null
+	@grep -h "^Recovery:" $(TILE_LOGS)/7_recover.log
+	@cat $(TILE_REPORTS)/7_recover/worst_slack.rpt
+
+# ------------------------------------------------------------------------------
 # GDS of the routed tile
 # ------------------------------------------------------------------------------
 
-tile-gds: $(TILE_BUILD)/6_route.gds
+tile-gds: $(TILE_BUILD)/7_recover.gds
 
-$(TILE_BUILD)/6_route.gds: $(call stamp,tile_gds,$(TILE_BUILD)/6_route.odb flow/common/gds_merge.py)
-	env LAYOUT_DEF=$(TILE_BUILD)/6_route.def LAYOUT_GDS=$@ EXTRA_LEFS= EXTRA_GDS= \
+$(TILE_BUILD)/7_recover.gds: $(call stamp,tile_gds,$(TILE_BUILD)/7_recover.odb flow/common/gds_merge.py)
+	env LAYOUT_DEF=$(TILE_BUILD)/7_recover.def LAYOUT_GDS=$@ EXTRA_LEFS= EXTRA_GDS= \
 	    klayout -zz -r flow/common/gds_merge.py > $(TILE_LOGS)/gds.log 2>&1 || { tail -5 $(TILE_LOGS)/gds.log; exit 1; }
 
 # ------------------------------------------------------------------------------
@@ -114,18 +128,18 @@ VIEW_LIBS_ss = $(LIBS_SS)
 VIEW_LIBS_tt = $(LIBS_TT)
 VIEW_LIBS_ff = $(LIBS_FF)
 
-$(TILE_VIEWS)/dei_tile_%.lib: $(call stamp,tile_views,$(TILE_BUILD)/6_route.odb $(TILE_SDC) flow/tile/views.tcl \
+$(TILE_VIEWS)/dei_tile_%.lib: $(call stamp,tile_views,$(TILE_BUILD)/7_recover.odb $(TILE_SDC) flow/tile/views.tcl \
                                  flow/common/extract.tcl)
-	env $(TILE_ENV) STAGE_IN=$(TILE_BUILD)/6_route VIEWS_DIR=$(TILE_VIEWS) \
+	env $(TILE_ENV) STAGE_IN=$(TILE_BUILD)/7_recover VIEWS_DIR=$(TILE_VIEWS) \
 	    VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" \
 	    $(PNR) -log $(TILE_LOGS)/views_$*.log flow/tile/views.tcl > /dev/null
 
 # ------------------------------------------------------------------------------
-# Worst setup slack of each pipeline stage, at SS on the routed extraction
+# Worst setup slack of each pipeline stage, at SS on the recovered extraction
 # ------------------------------------------------------------------------------
 
-tile-stage-slack: $(TILE_BUILD)/6_route.odb flow/tile/stage_slack.tcl
-	env $(TILE_ENV) STAGE_IN=$(TILE_BUILD)/6_route TILE_SPEF=$(TILE_BUILD)/6_route.spef \
+tile-stage-slack: $(TILE_BUILD)/7_recover.odb flow/tile/stage_slack.tcl
+	env $(TILE_ENV) STAGE_IN=$(TILE_BUILD)/7_recover TILE_SPEF=$(TILE_BUILD)/7_recover.spef \
 	    STAGE_SLACK_OUT=$(TILE_REPORTS)/stage_slack.txt \
 	    $(PNR) -log $(TILE_LOGS)/stage_slack.log flow/tile/stage_slack.tcl > /dev/null
 	@cat $(TILE_REPORTS)/stage_slack.txt

@@ -17,7 +17,7 @@ TOP_NETLIST  := $(TOP_BUILD)/1_synth/dei_top.v
 TILE_LEF     ?= $(BUILD)/tile/views/dei_tile.lef
 TILE_LIB_SS  ?= $(BUILD)/tile/views/dei_tile_ss.lib
 TILE_LIB_FF  ?= $(BUILD)/tile/views/dei_tile_ff.lib
-TILE_GDS     ?= $(BUILD)/tile/6_route.gds
+TILE_GDS     ?= $(BUILD)/tile/7_recover.gds
 
 # The SRAMs have a typical view alone, which serves both corners
 SRAM_LIBS         := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib \
@@ -33,7 +33,7 @@ TOP_ENV = DESIGN_TOP=dei_top FLOW_COMMON=flow/common FLOW_SDC=$(TOP_SDC) \
           TOP_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
           MACRO_LIBS_SS="$(TOP_MACRO_LIBS)" MACRO_LIBS_FF="$(TOP_MACRO_LIBS_FF)"
 
-.PHONY: top top-synth top-floorplan top-pdn top-sources top-place top-cts top-route top-eco top-gds top-views
+.PHONY: top top-synth top-floorplan top-pdn top-sources top-place top-cts top-route top-eco top-recover top-gds top-views
 .PHONY: top-picture top-picture-routed top-sdc top-early top-design top-clean
 
 top: top-sdc top-gds top-views top-picture
@@ -144,7 +144,7 @@ $(TOP_BUILD)/6_route.odb: $(call stamp,top_route,$(TOP_BUILD)/5_cts.odb $(TOP_SD
 	@cat $(TOP_REPORTS)/6_route/worst_slack.rpt $(TOP_REPORTS)/6_route/tns.rpt
 
 # ------------------------------------------------------------------------------
-# 7 Timing ECO on the routed database, read by the views and sign-off
+# 7 Timing ECO on the routed database
 # ------------------------------------------------------------------------------
 
 top-eco: $(TOP_BUILD)/7_eco.odb
@@ -158,13 +158,27 @@ $(TOP_BUILD)/7_eco.odb: $(call stamp,top_eco,$(TOP_BUILD)/6_route.odb $(TOP_SDC)
 	@cat $(TOP_REPORTS)/7_eco/worst_slack.rpt $(TOP_REPORTS)/7_eco/tns.rpt
 
 # ------------------------------------------------------------------------------
+# 8 Power recovery: threshold voltage swaps, read by the views and sign-off
+# ------------------------------------------------------------------------------
+
+top-recover: $(TOP_BUILD)/8_recover.odb
+
+$(TOP_BUILD)/8_recover.odb: $(call stamp,top_recover,$(TOP_BUILD)/7_eco.odb $(TOP_SDC) $(TOP_SCRIPTS) \
+                              flow/top/recover.tcl flow/top/input_chains.tcl flow/common/recover_power.tcl)
+	env $(TOP_ENV) STAGE_IN=$(TOP_BUILD)/7_eco STAGE_OUT=$(TOP_BUILD)/8_recover \
+	    STAGE_REPORTS=$(TOP_REPORTS)/8_recover \
+	    $(PNR) -log $(TOP_LOGS)/8_recover.log flow/top/recover.tcl > /dev/null
+	@grep -h "^Recovery:" $(TOP_LOGS)/8_recover.log
+	@cat $(TOP_REPORTS)/8_recover/worst_slack.rpt
+
+# ------------------------------------------------------------------------------
 # GDS with the tiles' layouts; the SRAMs have abstracts alone
 # ------------------------------------------------------------------------------
 
-top-gds: $(TOP_BUILD)/7_eco.gds
+top-gds: $(TOP_BUILD)/8_recover.gds
 
-$(TOP_BUILD)/7_eco.gds: $(call stamp,top_gds,$(TOP_BUILD)/7_eco.odb $(TILE_GDS) flow/common/gds_merge.py)
-	env LAYOUT_DEF=$(TOP_BUILD)/7_eco.def LAYOUT_GDS=$@ EXTRA_LEFS="$(MACRO_LEFS) $(TILE_LEF)" \
+$(TOP_BUILD)/8_recover.gds: $(call stamp,top_gds,$(TOP_BUILD)/8_recover.odb $(TILE_GDS) flow/common/gds_merge.py)
+	env LAYOUT_DEF=$(TOP_BUILD)/8_recover.def LAYOUT_GDS=$@ EXTRA_LEFS="$(MACRO_LEFS) $(TILE_LEF)" \
 	    EXTRA_GDS=$(TILE_GDS) GDS_ALLOW_EMPTY="fakeram*" \
 	    klayout -zz -r flow/common/gds_merge.py > $(TOP_LOGS)/gds.log 2>&1 || { tail -5 $(TOP_LOGS)/gds.log; exit 1; }
 
@@ -180,8 +194,8 @@ TOP_VIEW_LIBS_ss = $(LIBS_SS) $(SRAM_LIBS) $(TILE_LIB_SS)
 TOP_VIEW_LIBS_tt = $(LIBS_TT) $(SRAM_LIBS) $(BUILD)/tile/views/dei_tile_tt.lib
 TOP_VIEW_LIBS_ff = $(LIBS_FF) $(SRAM_LIBS) $(TILE_LIB_FF)
 
-$(TOP_VIEWS)/dei_top_%.lib: $(call stamp,top_views,$(TOP_BUILD)/7_eco.odb $(TOP_SDC) flow/top/views.tcl)
-	env $(TOP_ENV) STAGE_IN=$(TOP_BUILD)/7_eco VIEWS_DIR=$(TOP_VIEWS) \
+$(TOP_VIEWS)/dei_top_%.lib: $(call stamp,top_views,$(TOP_BUILD)/8_recover.odb $(TOP_SDC) flow/top/views.tcl)
+	env $(TOP_ENV) STAGE_IN=$(TOP_BUILD)/8_recover VIEWS_DIR=$(TOP_VIEWS) \
 	    VIEW_CORNER=$* VIEW_LIBS="$(TOP_VIEW_LIBS_$*)" \
 	    $(PNR) -log $(TOP_LOGS)/views_$*.log flow/top/views.tcl > /dev/null
 
@@ -199,8 +213,8 @@ $(TOP_BUILD)/dei_top_placed.png: $(call stamp,top_picture,$(TOP_BUILD)/4_place.o
 # The routed top after its ECO stage, smaller, for the README
 top-picture-routed: $(TOP_BUILD)/dei_top_routed.png
 
-$(TOP_BUILD)/dei_top_routed.png: $(call stamp,top_picture_routed,$(TOP_BUILD)/7_eco.odb flow/top/picture.tcl)
-	env $(TOP_ENV) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_BUILD)/7_eco.def PICTURE=$@ PICTURE_WIDTH=1000 \
+$(TOP_BUILD)/dei_top_routed.png: $(call stamp,top_picture_routed,$(TOP_BUILD)/8_recover.odb flow/top/picture.tcl)
+	env $(TOP_ENV) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_BUILD)/8_recover.def PICTURE=$@ PICTURE_WIDTH=1000 \
 	    $(subst -exit,-gui,$(OPENROAD)) flow/top/picture.tcl > $(TOP_LOGS)/picture_routed.log 2>&1
 
 top-early: $(TOP_BUILD)/4_place.odb
@@ -221,10 +235,10 @@ top-clean:
 
 .PHONY: top-copy-slack
 
-top-copy-slack: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/7_eco.odb flow/top/copy_slack.tcl
+top-copy-slack: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/8_recover.odb flow/top/copy_slack.tcl
 	env $(TOP_ENV) STAGE_IN=$(TOP_BUILD)/4_place COPY_STAGE=placed COPY_SLACK_OUT=$(TOP_REPORTS)/copy_slack_placed.txt \
 	    $(PNR) -log $(TOP_LOGS)/copy_slack_placed.log flow/top/copy_slack.tcl > /dev/null
-	env $(TOP_ENV) STAGE_IN=$(TOP_BUILD)/7_eco COPY_STAGE=routed COPY_SLACK_OUT=$(TOP_REPORTS)/copy_slack_routed.txt \
+	env $(TOP_ENV) STAGE_IN=$(TOP_BUILD)/8_recover COPY_STAGE=routed COPY_SLACK_OUT=$(TOP_REPORTS)/copy_slack_routed.txt \
 	    $(PNR) -log $(TOP_LOGS)/copy_slack_routed.log flow/top/copy_slack.tcl > /dev/null
 	@cat $(TOP_REPORTS)/copy_slack_placed.txt $(TOP_REPORTS)/copy_slack_routed.txt
 
@@ -235,7 +249,7 @@ top-copy-slack: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/7_eco.odb flow/top/copy_sl
 .PHONY: top-clock-offsets
 
 # One session a corner on the final database, as sign-off times the ports
-TOP_OFFSET_STAGE ?= 7_eco
+TOP_OFFSET_STAGE ?= 8_recover
 
 top-clock-offsets: $(TOP_BUILD)/$(TOP_OFFSET_STAGE).odb flow/top/clock_offsets.tcl
 	@mkdir -p $(TOP_REPORTS) $(TOP_LOGS)

@@ -1,0 +1,63 @@
+# ==============================================================================
+# recover.tcl
+# Threshold voltage recovery of the routed tile
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+# The guards are derived in the specification, section Power recovery
+set recover_setup_guard  20        ;# ps at SS on this read
+set recover_hold_guard   6         ;# ps
+set recover_steps        {100 60 40 25 15 8 4 0}
+if {[info exists ::env(RECOVER_STEPS)]} {
+  set recover_steps $::env(RECOVER_STEPS)  ;# none, to read the endpoints alone
+}
+set recover_kept         {}
+set recover_barred       $::env(RECOVER_BARRED)
+set recover_reports      $::env(STAGE_REPORTS)
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_COMMON)/read_corners.tcl
+read_db $::env(STAGE_IN).odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_COMMON)/release_scan_enable.tcl
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The routed wires are extracted once, since no wire changes here
+set spef_out $::env(STAGE_OUT).spef
+source $::env(FLOW_COMMON)/extract.tcl
+
+# ------------------------------------------------------------------------------
+# Recovery
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_COMMON)/recover_power.tcl
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+set reports $::env(STAGE_REPORTS)
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded > $reports/setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded > $reports/hold_$corner.rpt
+}
+report_worst_slack -max > $reports/worst_slack.rpt
+report_worst_slack -min >> $reports/worst_slack.rpt
+report_tns > $reports/tns.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_design_area > $reports/area.rpt
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+write_db  $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def

@@ -479,10 +479,15 @@ detailed_placement
 # period) of their mean arrival. With the spare flops in the east column the
 # tree clocked the output link's registers 63 ps ahead of that mean, so each
 # leaf whose port registers lie early is delayed in front of its buffer until
-# they lie within port_window of the mean.
-set port_patterns {vin_* vout_*}
+# they lie within port_window of the mean. The scan chains' end registers on
+# clk count too: the head of chain 16 lay 35 ps late on release 1.2, so a
+# late port register gets a leaf buffer of its own higher up its tree.
+set port_patterns {vin_* vout_* scan_in* scan_out*}
+set port_clock    clk
 set port_window   12.0        ;# ps
 set port_rounds   4
+set port_climb    3           ;# levels at most over a late register's leaf
+set port_leaf_buffer BUFx4_ASAP7_75t_SL
 
 # Registers reached from the ports through combinational cells alone
 proc port_register_pins {patterns} {
@@ -531,7 +536,9 @@ proc port_register_pins {patterns} {
     if {[llength $pin] != 1} {
       error "no single clock pin for $name"
     }
-    lappend pins $pin
+    if {[get_full_name [get_property $pin clocks]] eq $::port_clock} {
+      lappend pins $pin
+    }
   }
   return $pins
 }
@@ -583,13 +590,70 @@ for {set round 0} {$round < $port_rounds} {incr round} {
     break
   }
 }
+# A late register climbs its tree on a leaf buffer of its own, one level at
+# a time while that brings it nearer the mean, never past a clock gate
+set port_climbed 0
+set port_leaf_master [[ord::get_db] findMaster $port_leaf_buffer]
+lassign [port_leaves $port_pins] port_mean leaves
+foreach pin $port_pins {
+  set late [expr {[get_property $pin arrival_max_rise] - $port_mean}]
+  if {$late <= $port_window} {
+    continue
+  }
+  set iterm    [$block findITerm [get_full_name $pin]]
+  set old_net  [$iterm getNet]
+  set driver   [$old_net getFirstOutput]
+  if {$driver eq "NULL" || [$driver getInst] eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    continue
+  }
+  set parent_net [[[$driver getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $port_leaf_master "clkbuf_port_${port_climbed}"]
+  set leaf   [odb::dbNet_create $block "clkbuf_port_${port_climbed}_net"]
+  $leaf setSigType CLOCK
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $leaf
+  $iterm disconnect
+  $iterm connect $leaf
+  estimate_parasitics -placement
+  set level 1
+  set best  [expr {abs([get_property $pin arrival_max_rise] - $port_mean)}]
+  while {$level < $port_climb} {
+    set up [$parent_net getFirstOutput]
+    if {$up eq "NULL" || [lsearch -exact [concat $clock_buffers $delay_buffers $delay_buffer] \
+                             [[[$up getInst] getMaster] getName]] < 0} {
+      break
+    }
+    set child_net  $parent_net
+    set parent_net [[[$up getInst] findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $parent_net
+    estimate_parasitics -placement
+    set error [expr {abs([get_property $pin arrival_max_rise] - $port_mean)}]
+    if {$error >= $best} {
+      set parent_net $child_net
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $parent_net
+      estimate_parasitics -placement
+      break
+    }
+    set best $error
+    incr level
+  }
+  puts [format "Balance: %s was %.1f ps late, %d levels up on %s, now %.1f ps from the mean" \
+    [get_full_name $pin] $late $level [$buffer getName] [expr {[get_property $pin arrival_max_rise] - $port_mean}]]
+  incr port_climbed
+}
+
 lassign [port_leaves $port_pins] port_mean leaves
 set spread 0.0
 foreach pin $port_pins {
   set spread [expr {max($spread, abs([get_property $pin arrival_max_rise] - $port_mean))}]
 }
-puts [format "Balance: %d port registers of %s, %d delay buffers, mean %.1f ps, farthest %.1f ps from it" \
-  [llength $port_pins] $port_patterns $port_delays $port_mean $spread]
+puts [format "Balance: %d port registers of %s, %d delay buffers, %d leaf buffers, mean %.1f ps, farthest %.1f ps from it" \
+  [llength $port_pins] $port_patterns $port_delays $port_climbed $port_mean $spread]
 detailed_placement
 
 # ------------------------------------------------------------------------------

@@ -57,7 +57,8 @@ Bench runs
 
 The patched bench keeps every run of the project's bench and adds the runs in
 the table below. A tile is expected blended, bypassed, or either of the two
-for all of its beats.
+for all of its beats. A run takes the case ``workload`` unless its row names
+another.
 
 ============================= ================================================================
 Plusargs                      Content
@@ -69,9 +70,16 @@ Plusargs                      Content
                               one, with the next window waiting, so that each tile starts in
                               the cycle in which the previous tile is handed to the output unit
 ``+test=bypass_idle``         ``CTRL`` = 3 and then ``CTRL`` = 1 with the engine idle and the
-                              root clock gate closed, each followed by a tile
+                              root clock gate closed, each followed by a tile. It takes the
+                              case ``extremes``, whose tile numbers 0xFFF and 0xAAA set every
+                              bit of the output unit's copy of the number
 ``+test=bypass_reset_axi``    ``aresetn`` inside a bypassed tile: ``CTRL`` reads 0 in the first
-                              cycle after it, the tile ends bypassed, the next waits for ENABLE
+                              cycle after it, the tile ends bypassed, the next waits for ENABLE.
+                              It takes the case ``complement``, whose layers without ReLU give
+                              the requantizers negative products. The reset comes after an odd
+                              count of weight words, with lanes 0 to 2 of the last staged with
+                              other data, so that a weight request raised by the reset would
+                              write a wrong word into the blended tile
 ``+test=bypass_reset_core``   ``rst_n`` inside a bypassed tile: ``CTRL`` reads 3 in the first
                               cycle after it, beside a ``vin`` beat, and the next tile is
                               bypassed
@@ -87,7 +95,12 @@ therefore lists the six runs above with the six base runs that reach the
 changed registers (``workload``, ``idle``, ``stalls``, ``reset_core``,
 ``reset_axi`` and ``axil``). The other six base runs stand in an
 ``[[extra_bench]]`` of ``signoff/dei_top_bypass.toml``. ``eco-bypass-bench``
-runs all eighteen.
+runs all eighteen. At release 1.2 three mutants survived the twelve runs and
+fell only to those six (run signoff_top_bypass_02): ``u_vout.tile_q[5]`` stuck
+at 0 (``extremes``), a requantizer product bit of tile 4 stuck at 0
+(``complement``) and the weight request receiver's ``sender_settled`` stuck at
+1 (``toggle_reset``). The cases and the staged lanes of ``bypass_idle`` and
+``bypass_reset_axi`` give the twelve runs the same reach.
 
 Faults
 ======

@@ -12,7 +12,7 @@
    endtask
  
    // --------------------------------------------------------------------------
-@@ -1046,6 +1046,255 @@
+@@ -1046,6 +1046,267 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -112,6 +112,8 @@
 +    final_checks(3, 0);
 +  endtask
 +
++  // The case is extremes, whose tile numbers 0xFFF and 0xAAA set every bit
++  // of the number that the output unit copies at a tile start
 +  task automatic test_bypass_idle();
 +    step("configuration");
 +    configure();
@@ -137,10 +139,20 @@
 +    final_checks(2, 0);
 +  endtask
 +
++  // The case is complement. An odd count of weight words leaves the request
++  // toggle high for aresetn to return, and lanes 0 to 2 of the last word are
++  // then staged with other data, so that a request raised by the reset would
++  // write a wrong word, which the blended tile after it would show.
 +  task automatic test_bypass_reset_axi();
 +    longint middle;
++    int     word;
 +    step("configuration");
 +    configure();
++    word = weight_word_line(0);
++    if (word < 0) fail($sformatf("case %s holds no whole weight word", case_name));
++    repeat (1 + u_axil.weight_words % 2)
++      for (int lane = 0; lane < 4; lane++) wr(axil_addr(word + lane), axil_data(word + lane));
++    for (int lane = 0; lane < 3; lane++) wr(axil_addr(word + lane), ~axil_data(word + lane));
 +    wr(REG_CTRL, CTRL_ENABLE | CTRL_BYPASS);
 +    send_good(0, TILE_BYPASSED);
 +    middle = u_vin.last_edge + 1_500;
@@ -268,7 +280,7 @@
    // Main
    // --------------------------------------------------------------------------
  
-@@ -1055,7 +1304,7 @@
+@@ -1055,7 +1316,7 @@
      int    seed;
  
      if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -277,7 +289,16 @@
      dei_tb_verdict::run_name = {"test=", test};
      if ($value$plusargs("seed=%d", seed))
        dei_tb_verdict::run_name = {dei_tb_verdict::run_name, $sformatf(",seed=%0d", seed)};
-@@ -1094,6 +1343,12 @@
+@@ -1069,6 +1330,8 @@
+       "extremes":   load_case(root, "extremes");
+       "parity":     load_case(root, "parity");
+       "complement": load_case(root, "complement");
++      "bypass_idle":      load_case(root, "extremes");
++      "bypass_reset_axi": load_case(root, "complement");
+       default:      load_case(root, "workload");
+     endcase
+ 
+@@ -1094,6 +1357,12 @@
        "malformed":    test_malformed();
        "phase":        test_phase();
        "toggle_reset": test_toggle_reset();

@@ -1,6 +1,6 @@
 # ==============================================================================
 # measure.mk
-# Clock insertion, flat timing and idle power of both levels
+# Clock insertion, flat timing, power and slack of both levels
 # ==============================================================================
 
 MEASURE_BUILD := $(BUILD)/measure
@@ -51,8 +51,9 @@ MEASURE_REPORT := python3 flow/measure/report.py
 ACTIVITY       := python3 flow/measure/activity.py
 SCALE_SPEF     := python3 flow/measure/scale_spef.py
 
-.PHONY: measure measure-faults measure-insertion measure-timing measure-power
-.PHONY: measure-insertion-faults measure-timing-faults measure-power-faults
+.PHONY: measure measure-faults measure-insertion measure-timing measure-power measure-power-split slack-histogram
+.PHONY: measure-insertion-faults measure-timing-faults measure-power-faults measure-power-split-faults
+.PHONY: slack-histogram-faults
 
 # Every check is judged even when an earlier one fails
 measure:
@@ -60,9 +61,11 @@ measure:
 	$(MEASURE_MAKE) measure-insertion || status=1; \
 	$(MEASURE_MAKE) measure-timing || status=1; \
 	$(MEASURE_MAKE) measure-power || status=1; \
+	$(MEASURE_MAKE) measure-power-split || status=1; \
 	exit $$status
 
-measure-faults: measure-insertion-faults measure-timing-faults measure-power-faults
+measure-faults: measure-insertion-faults measure-timing-faults measure-power-faults measure-power-split-faults \
+                slack-histogram-faults
 
 # ------------------------------------------------------------------------------
 # Clock insertion across the hierarchy
@@ -159,6 +162,60 @@ measure-power:
 	@$(MEASURE_REPORT) power $(MEASURE_POWER_OUT) --limit $(IDLE_POWER_LIMIT)
 
 # ------------------------------------------------------------------------------
+# Standard-cell power by level, group and threshold flavour
+# ------------------------------------------------------------------------------
+
+# The sessions read the activity that measure-power left. Leakage at FF and
+# SS takes the sustained run's activity as well, for the state of each pin.
+MEASURE_SPLIT_OUT ?= $(MEASURE_BUILD)/power_split
+
+# $(call measure_split_session,NAME,CORNER,RUN)
+measure_split_session = $(call measure_session,$(MEASURE_SPLIT_OUT)/$(1),flow/measure/power_split.tcl,$(2),func, \
+                          MEASURE_ACTIVITY=$(MEASURE_POWER_OUT)/$(3).pins.saif.gz \
+                          MEASURE_ACTIVITY_SCOPE=$(subst .,/,$(MEASURE_BENCH_SCOPE)))
+
+measure-power-split:
+	@rm -rf $(MEASURE_SPLIT_OUT) && mkdir -p $(MEASURE_SPLIT_OUT)
+	@$(call measure_split_session,workload,tt,workload)
+	@$(call measure_split_session,idle,tt,idle)
+	@$(call measure_split_session,ff,ff,workload)
+	@$(call measure_split_session,ss,ss,workload)
+	@$(MEASURE_REPORT) power-split $(MEASURE_SPLIT_OUT) --tiles 8
+
+# ------------------------------------------------------------------------------
+# Endpoint setup slack of each level at SS
+# ------------------------------------------------------------------------------
+
+# Each level on its own, read from its layout in OpenROAD, whose timer counts
+# an output's budget as sign-off does: the routed tile, and the top with the
+# tile's abstract and slow timing view, as the top's flow reads them
+HISTOGRAM_TILE_DEF  ?= $(BUILD)/tile/7_recover.def
+HISTOGRAM_TILE_SPEF ?= $(BUILD)/tile/7_recover.spef
+HISTOGRAM_TOP_DEF   ?= $(BUILD)/top/8_recover.def
+HISTOGRAM_TOP_SPEF  ?= $(BUILD)/top/8_recover.spef
+HISTOGRAM_TILE_LEF  ?= $(BUILD)/tile/views/dei_tile.lef
+HISTOGRAM_TILE_LIB  ?= $(BUILD)/tile/views/dei_tile_ss.lib
+HISTOGRAM_OUT       ?= $(MEASURE_BUILD)/histogram
+
+HISTOGRAM_LEFS_tile :=
+HISTOGRAM_LIBS_tile  = $(LIBS_SS)
+HISTOGRAM_LEFS_top   = $(MACRO_LEFS) $(HISTOGRAM_TILE_LEF)
+HISTOGRAM_LIBS_top   = $(LIBS_SS) $(MEASURE_MACRO_LIBS) $(HISTOGRAM_TILE_LIB)
+
+# $(call histogram_session,LEVEL,DEF,SPEF,SDC)
+histogram_session = env HISTOGRAM_OUT=$(HISTOGRAM_OUT)/$(1) HISTOGRAM_LEVEL=$(1) HISTOGRAM_DEF=$(2) \
+                      HISTOGRAM_SPEF=$(3) HISTOGRAM_SDC=$(4) HISTOGRAM_LEFS="$(HISTOGRAM_LEFS_$(1))" \
+                      HISTOGRAM_LIBS="$(HISTOGRAM_LIBS_$(1))" \
+                      timeout $(MEASURE_TIME_LIMIT) $(OPENROAD) flow/measure/slack_histogram.tcl \
+                      > $(HISTOGRAM_OUT)/$(1).log 2>&1; echo $$? > $(HISTOGRAM_OUT)/$(1).status
+
+slack-histogram:
+	@rm -rf $(HISTOGRAM_OUT) && mkdir -p $(HISTOGRAM_OUT)
+	@$(call histogram_session,tile,$(HISTOGRAM_TILE_DEF),$(HISTOGRAM_TILE_SPEF),constraints/dei_tile.func.sdc)
+	@$(call histogram_session,top,$(HISTOGRAM_TOP_DEF),$(HISTOGRAM_TOP_SPEF),constraints/dei_top.func.sdc)
+	@$(MEASURE_REPORT) histogram $(HISTOGRAM_OUT) --levels tile top --bin 10 --upper 100
+
+# ------------------------------------------------------------------------------
 # Faults that each check must find
 # ------------------------------------------------------------------------------
 
@@ -227,3 +284,58 @@ measure-power-faults:
 	    MEASURE_POWER_OUT=$(POWER_FAULTS)/missing \
 	 && echo "IDLE POWER FAULTS PASS: the open root gate and the missing netlist both failed" \
 	 || { echo "IDLE POWER FAULTS FAIL: a fault got through"; exit 1; }
+
+# The split must stop on a missing activity file, and its report on a line of
+# the cell list that it cannot read and on a level without spares. The last
+# two take a copy of the split's last results, which must exist.
+SPLIT_FAULTS := $(MEASURE_BUILD)/power_split_faults
+
+measure-power-split-faults:
+	@test -s $(MEASURE_SPLIT_OUT)/workload.cells.tsv \
+	 || { echo "POWER SPLIT FAULTS FAIL: no results in $(MEASURE_SPLIT_OUT) to break, run measure-power-split first"; \
+	      exit 1; }
+	@rm -rf $(SPLIT_FAULTS) && mkdir -p $(SPLIT_FAULTS)/unparsed $(SPLIT_FAULTS)/no_spares
+	@for copy in unparsed no_spares; do \
+	    for file in $(MEASURE_SPLIT_OUT)/*.json $(MEASURE_SPLIT_OUT)/*.status $(MEASURE_SPLIT_OUT)/*.tsv; do \
+	        ln -s $$(realpath $$file) $(SPLIT_FAULTS)/$$copy/ || exit 1; \
+	    done; \
+	done
+	@rm $(SPLIT_FAULTS)/unparsed/workload.cells.tsv $(SPLIT_FAULTS)/no_spares/*.cells.tsv
+	@sed '1000s/\t[^\t]*$$//' $(MEASURE_SPLIT_OUT)/workload.cells.tsv > $(SPLIT_FAULTS)/unparsed/workload.cells.tsv
+	@for file in $(MEASURE_SPLIT_OUT)/*.cells.tsv; do \
+	    awk -F '\t' -v OFS='\t' '$$3 == "top" && $$5 == "spare" { $$5 = "logic" } { print }' $$file \
+	        > $(SPLIT_FAULTS)/no_spares/$$(basename $$file) || exit 1; \
+	done
+	@$(CHECK_FAIL) "missing activity" "^POWER SPLIT FAIL: cannot measure.*missing input" $(SPLIT_FAULTS)/missing.log \
+	    $(MEASURE_MAKE) measure-power-split MEASURE_POWER_OUT=$(SPLIT_FAULTS)/no_activity \
+	    MEASURE_SPLIT_OUT=$(SPLIT_FAULTS)/missing \
+	 && $(CHECK_FAIL) "cut line" "^POWER SPLIT FAIL: cannot measure.*line 1000" $(SPLIT_FAULTS)/unparsed.log \
+	    $(MEASURE_REPORT) power-split $(SPLIT_FAULTS)/unparsed --tiles 8 \
+	 && $(CHECK_FAIL) "no spares" "^POWER SPLIT FAIL: cannot measure.*no spare" $(SPLIT_FAULTS)/no_spares.log \
+	    $(MEASURE_REPORT) power-split $(SPLIT_FAULTS)/no_spares --tiles 8 \
+	 && echo "POWER SPLIT FAULTS PASS: the missing activity, the cut line and the level without spares all failed" \
+	 || { echo "POWER SPLIT FAULTS FAIL: a fault got through"; exit 1; }
+
+# The histogram must stop on missing parasitics, and its report on a slack it
+# cannot read and on a level without endpoints
+HISTOGRAM_FAULTS := $(MEASURE_BUILD)/histogram_faults
+
+slack-histogram-faults:
+	@test -s $(HISTOGRAM_OUT)/tile.slacks \
+	 || { echo "SLACK HISTOGRAM FAULTS FAIL: no results in $(HISTOGRAM_OUT) to break, run slack-histogram first"; \
+	      exit 1; }
+	@rm -rf $(HISTOGRAM_FAULTS) && mkdir -p $(HISTOGRAM_FAULTS)/unparsed $(HISTOGRAM_FAULTS)/empty
+	@cp $(HISTOGRAM_OUT)/*.json $(HISTOGRAM_OUT)/*.status $(HISTOGRAM_OUT)/*.slacks $(HISTOGRAM_FAULTS)/unparsed/
+	@cp $(HISTOGRAM_OUT)/*.json $(HISTOGRAM_OUT)/*.status $(HISTOGRAM_OUT)/*.slacks $(HISTOGRAM_FAULTS)/empty/
+	@sed -i '100s/^[^ ]*/n\/a/' $(HISTOGRAM_FAULTS)/unparsed/tile.slacks
+	@: > $(HISTOGRAM_FAULTS)/empty/top.slacks
+	@$(CHECK_FAIL) "missing tile parasitics" "^SLACK HISTOGRAM FAIL: cannot measure.*missing input" \
+	    $(HISTOGRAM_FAULTS)/missing.log \
+	    $(MEASURE_MAKE) slack-histogram HISTOGRAM_TILE_SPEF=$(HISTOGRAM_FAULTS)/missing.spef \
+	    HISTOGRAM_OUT=$(HISTOGRAM_FAULTS)/missing \
+	 && $(CHECK_FAIL) "unreadable slack" "^SLACK HISTOGRAM FAIL: cannot measure.*line 100" $(HISTOGRAM_FAULTS)/unparsed.log \
+	    $(MEASURE_REPORT) histogram $(HISTOGRAM_FAULTS)/unparsed --levels tile top --bin 10 --upper 100 \
+	 && $(CHECK_FAIL) "no endpoints" "^SLACK HISTOGRAM FAIL: cannot measure.*no endpoint" $(HISTOGRAM_FAULTS)/empty.log \
+	    $(MEASURE_REPORT) histogram $(HISTOGRAM_FAULTS)/empty --levels tile top --bin 10 --upper 100 \
+	 && echo "SLACK HISTOGRAM FAULTS PASS: the missing parasitics, the unreadable slack and the empty level all failed" \
+	 || { echo "SLACK HISTOGRAM FAULTS FAIL: a fault got through"; exit 1; }

@@ -6,8 +6,11 @@
 
 import argparse
 import datetime
+import functools
 import hashlib
 import json
+import math
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -46,16 +49,24 @@ def session(folder, name):
     return figures
 
 
+@functools.lru_cache(maxsize=None)
+def digest(path):
+    file = Path(path)
+    if not file.exists():
+        raise CannotRun(f"missing input: {path}")
+    sha = hashlib.sha256()
+    with file.open("rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()[:12]
+
+
 def fingerprint(path):
     file = Path(path)
     if not file.exists():
         return f"{path}: missing"
-    digest = hashlib.sha256()
-    with file.open("rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            digest.update(block)
     stamp = datetime.datetime.fromtimestamp(file.stat().st_mtime).strftime("%Y-%m-%d %H:%M")
-    return f"{path}, {file.stat().st_size:,} bytes, written {stamp}, sha256 {digest.hexdigest()[:12]}"
+    return f"{path}, {file.stat().st_size:,} bytes, written {stamp}, sha256 {digest(path)}"
 
 
 def commit():
@@ -347,6 +358,310 @@ def power(arguments):
 
 
 # ------------------------------------------------------------------------------
+# Power by level, group and threshold flavour
+# ------------------------------------------------------------------------------
+
+GROUPS = {"clock": "clock tree", "register": "registers", "port": "port buffers", "spare": "spares",
+          "logic": "combinational"}
+FLAVOURS = ("SLVT", "LVT", "RVT")
+PARTS = ("leakage", "internal", "switching", "total")
+CELL_HEADER = "instance\tmaster\tlevel\ttile\tgroup\tclass"
+ESCAPED = re.compile(r"\\(.)")
+
+
+def cell_list(path):
+    """{instance: (master, level, tile, group, class)} of one session's cell list."""
+    if not path.exists():
+        raise CannotRun(f"missing input: {path}")
+    cells = {}
+    with path.open() as stream:
+        if stream.readline().rstrip("\n") != CELL_HEADER:
+            raise CannotRun(f"{path}: line 1 is not the header")
+        for number, line in enumerate(stream, 2):
+            fields = line.rstrip("\n").split("\t")
+            if (len(fields) != 6 or fields[2] not in ("top", "tile")
+                    or fields[4] not in (*GROUPS, "fill", "macro")
+                    or (fields[5] in FLAVOURS) != (fields[4] in GROUPS)
+                    or (fields[2] == "tile") == (fields[3] == "-")):
+                raise CannotRun(f"{path}: line {number} cannot be read: {line.strip()[:100]}")
+            if fields[0] in cells:
+                raise CannotRun(f"{path}: line {number} repeats {fields[0]}")
+            cells[fields[0]] = tuple(fields[1:])
+    if not cells:
+        raise CannotRun(f"{path}: no cells")
+    return cells
+
+
+def instance_power(path):
+    """{instance: (leakage, internal, switching, total)} in W, from report_power -instances."""
+    try:
+        rows = json.loads(path.read_text())
+    except (OSError, json.JSONDecodeError) as error:
+        raise CannotRun(f"{path}: unreadable power report ({error})")
+    power = {}
+    for number, row in enumerate(rows, 1):
+        try:
+            power[ESCAPED.sub(r"\1", row["name"])] = tuple(float(row[part]) for part in PARTS)
+        except (KeyError, TypeError, ValueError) as error:
+            raise CannotRun(f"{path}: entry {number} cannot be read ({error!r})")
+    return power
+
+
+def split_session(folder, name):
+    """Cells and their power in one session, checked against the session's own total."""
+    figures = session(folder, name)
+    base = Path(folder) / name
+    cells = cell_list(Path(f"{base}.cells.tsv"))
+    power = instance_power(Path(f"{base}.instances.json"))
+    counted = {instance for instance, cell in cells.items() if cell[3] != "fill"}
+    for what, names in (("without power", counted - power.keys()), ("not in the cell list", power.keys() - counted)):
+        if names:
+            raise CannotRun(f"{name}: {len(names)} cells {what}, {sorted(names)[0]} among them")
+    try:
+        groups = json.loads(Path(f"{base}.groups.json").read_text())
+        whole = float(groups["Total"]["total"]) - float(groups["Pad"]["total"])
+    except (OSError, json.JSONDecodeError, KeyError, TypeError, ValueError) as error:
+        raise CannotRun(f"{name}: unreadable power report ({error!r})")
+    summed = sum(row[3] for row in power.values())
+    if abs(summed - whole) > 1e-3 * whole:
+        raise CannotRun(f"{name}: the cells sum to {1000 * summed:.3f} mW, the session's total is {1000 * whole:.3f} mW")
+    return figures, cells, power
+
+
+def power_split(arguments):
+    names = ("workload", "idle", "ff", "ss")
+    runs = {name: split_session(arguments.folder, name) for name in names}
+    for name in ("workload", "idle"):
+        annotation(runs[name][0], name, arguments.least_annotated)
+    cells = runs["workload"][1]
+    for name in names[1:]:
+        if runs[name][1] != cells:
+            raise CannotRun(f"{name}: its cells or their classes differ from the workload session's")
+    tiles = sorted({cell[2] for cell in cells.values() if cell[1] == "tile"})
+    if len(tiles) != arguments.tiles:
+        raise CannotRun(f"{len(tiles)} tiles in the cell list, not {arguments.tiles}")
+
+    # Sums of [cells, leakage, internal, switching, full load, idle, leakage FF, leakage SS] in mW
+    def sums():
+        return [0] + [0.0] * 7
+
+    table_keys = [("all",)] + [("group", group) for group in GROUPS] + [("class", flavour) for flavour in FLAVOURS]
+    totals = {level: {key: sums() for key in table_keys} for level in ("top", "tile")}
+    counts = {level: {(group, flavour): 0 for group in GROUPS for flavour in FLAVOURS} for level in ("top", "tile")}
+    macros = {level: sums() for level in ("top", "tile")}
+    fill = {"top": 0, "tile": 0}
+    per_tile = {tile: [0, 0.0, 0.0] for tile in tiles}
+    for instance, (_, level, tile, group, flavour) in cells.items():
+        if group == "fill":
+            fill[level] += 1
+            continue
+        workload = runs["workload"][2][instance]
+        figures = [1, *(1000 * value for value in workload), 1000 * runs["idle"][2][instance][3],
+                   1000 * runs["ff"][2][instance][0], 1000 * runs["ss"][2][instance][0]]
+        if group == "macro":
+            targets = [macros[level]]
+        else:
+            targets = [totals[level][key] for key in (("all",), ("group", group), ("class", flavour))]
+            counts[level][(group, flavour)] += 1
+            if level == "tile":
+                per_tile[tile] = [per_tile[tile][0] + 1, per_tile[tile][1] + figures[4], per_tile[tile][2] + figures[5]]
+        for target in targets:
+            for index, value in enumerate(figures):
+                target[index] += value
+
+    nouns = {"clock": "clock tree cells", "register": "registers", "port": "port buffers", "spare": "spare cells",
+             "logic": "combinational cells"}
+    for level, label in (("top", "the top has"), ("tile", "the tiles have")):
+        for group in GROUPS:
+            if totals[level][("group", group)][0] == 0:
+                raise CannotRun(f"{label} no {nouns[group]}")
+    if not macros["top"][0] + macros["tile"][0]:
+        raise CannotRun("the design has no SRAM macros")
+    sizes = {per_tile[tile][0] for tile in tiles}
+    if len(sizes) != 1:
+        raise CannotRun(f"the tiles differ in their cell counts: {sorted(sizes)}")
+
+    def one_tile(row):
+        return [row[0] // len(tiles)] + [value / len(tiles) for value in row[1:]]
+
+    def whole(key):
+        return [a + b for a, b in zip(totals["top"][key], totals["tile"][key])]
+
+    levels = [("Top cells", lambda key: totals["top"][key]), ("Tiles, all eight", lambda key: totals["tile"][key]),
+              ("Tile, one", lambda key: one_tile(totals["tile"][key])), ("Whole block", whole)]
+
+    def figures_of(row):
+        return [f"{row[0]:,}", f"{row[1]:.4f}", *(f"{value:.3f}" for value in row[2:6]),
+                f"{row[6]:.4f}", f"{row[7]:.4f}"]
+
+    columns = ["Cells", "Leakage", "Internal", "Switching", "Full load", "Idle", "Leakage FF", "Leakage SS"]
+    block = whole(("all",))
+    corner = runs["workload"][0]["corner"]
+    verdict = (f"POWER SPLIT PASS: standard cells {block[4]:.2f} mW at full load and {block[5]:.2f} mW idle at {corner}, "
+               f"top {totals['top'][('all',)][4]:.2f} mW, tiles {totals['tile'][('all',)][4]:.2f} mW "
+               f"({totals['tile'][('all',)][4] / len(tiles):.2f} mW each); leakage {block[1]:.3f} mW at {corner}, "
+               f"{block[6]:.3f} mW at ff, {block[7]:.3f} mW at ss")
+
+    first = runs["workload"][0]
+    activities = {name: runs[name][0]["activity"] for name in ("workload", "idle")}
+    roles = ("top netlist", "top parasitics", "tile netlist", "tile parasitics")
+    inputs = "; ".join(f"{role} {Path(path).name} (sha256 {digest(path)})" for role, path in zip(roles, first["inputs"]))
+    inputs += "; " + "; ".join(f"{name} activity {Path(path).name} (sha256 {digest(path)})"
+                               for name, path in activities.items())
+
+    tables = ["The figures are standard-cell power in mW at the typical corner with the routed parasitics, "
+              "from the gate-level activity of the testbench's sustained run (full load) and idle run. Leakage, "
+              "internal and switching power are those of full load, and the idle column is the idle run's total. "
+              "Leakage at the fast and slow corners takes the sustained run's pin states. Fill, decap and tap cells "
+              "have no power and are left out, as are the SRAM macros, which are given apart. A tile's figures are "
+              "those of the eight tiles divided by eight.", "",
+              f"Measured on {inputs}.", "",
+              "The table gives the power of each level.", ""]
+    tables += table(["Level", *columns], [[label, *figures_of(pick(("all",)))] for label, pick in levels])
+
+    tables += ["The table splits each level into groups: the clock tree (buffers, inverters and clock gates on a "
+               "clock net, the root gate among them), registers, port buffers (buffers on a net of the level's "
+               "ports), the spare cells and the remaining combinational cells.", ""]
+    rows = [[label, GROUPS[group], *figures_of(pick(("group", group)))]
+            for label, pick in levels for group in GROUPS]
+    tables += table(["Level", "Group", *columns], rows)
+
+    tables += ["The table splits each level by threshold flavour.", ""]
+    rows = [[label, flavour, *figures_of(pick(("class", flavour)))] for label, pick in levels for flavour in FLAVOURS]
+    tables += table(["Level", "Flavour", *columns], rows)
+
+    tables += ["The table counts the cells of each group by threshold flavour.", ""]
+    rows = []
+    for label, level, divisor in (("Top cells", "top", 1), ("Tile, one", "tile", len(tiles))):
+        for group, group_label in GROUPS.items():
+            row = [counts[level][(group, flavour)] // divisor for flavour in FLAVOURS]
+            rows.append([label, group_label, *(f"{count:,}" for count in row), f"{sum(row):,}"])
+    tables += table(["Level", "Group", *FLAVOURS, "All"], rows)
+
+    fill_line = (f"Fill, decap and tap cells left out: {fill['top']:,} in the top and "
+                 f"{fill['tile'] // len(tiles):,} in each tile.")
+    tables += [fill_line, "", "The table gives the SRAM macros' power from their Liberty views, which have a "
+               "typical corner alone and are not a measurement of the macros.", ""]
+    rows = [[label, f"{row[0]:,}", f"{row[1]:.4f}", *(f"{value:.3f}" for value in row[2:6])]
+            for label, row in (("Top", macros["top"]), ("Tiles", macros["tile"])) if row[0]]
+    tables += table(["Level", "Macros", "Leakage", "Internal", "Switching", "Full load", "Idle"], rows)
+
+    notes = ["Checks", "======", "",
+             f"Every session's cells sum to its own report_power total within 0.1%, and the four sessions "
+             f"classed the same {len(cells):,} cells alike. Activity reached "
+             + ", ".join(f"{100 * annotation(runs[name][0], name, arguments.least_annotated)[2]:.2f}% of the pins "
+                         f"({name})" for name in ("workload", "idle")) + ".", ""]
+    loads = sorted(row[1] for row in per_tile.values())
+    idles = sorted(row[2] for row in per_tile.values())
+    notes += [f"The tiles range from {loads[0]:.3f} to {loads[-1]:.3f} mW at full load and from {idles[0]:.3f} to "
+              f"{idles[-1]:.3f} mW idle.", ""]
+    idle_leakage = sum(1000 * runs["idle"][2][instance][0] for instance, cell in cells.items()
+                       if cell[3] in GROUPS)
+    notes += [f"Leakage at {corner} is {block[1]:.3f} mW with the sustained run's pin states and {idle_leakage:.3f} mW "
+              "with the idle run's.", ""]
+    others = first["clock_network_others"]
+    if others:
+        notes += ["Cells on the clock network other than buffers, inverters and clock gates stay in their own group:", ""]
+        notes += table(["Level", "Master", "Group", "Cells"],
+                       [[row["level"], row["master"], GROUPS[row["group"]], row["cells"]] for row in others])
+
+    Path(arguments.folder, "tables.rst").write_text("\n".join(tables) + "\n")
+    body = provenance(first["inputs"], [f"workload activity: {fingerprint(activities['workload'])}",
+                                        f"idle activity: {fingerprint(activities['idle'])}",
+                                        f"constraints: {first['sdc']}",
+                                        "sessions: " + ", ".join(f"{name} at {runs[name][0]['corner']}"
+                                                                 for name in names)])
+    body += ["Power", "=====", ""] + tables + notes
+    finish(arguments.folder, "Standard-cell power by level, group and flavour", verdict, True, body)
+
+
+# ------------------------------------------------------------------------------
+# Endpoint slack histogram
+# ------------------------------------------------------------------------------
+
+def endpoint_slacks(path):
+    """Setup slack in ps of every timed endpoint, one 'SLACK NAME' line each."""
+    if not path.exists():
+        raise CannotRun(f"missing input: {path}")
+    slacks = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split(" ", 1)
+        try:
+            if len(fields) != 2 or not fields[1]:
+                raise ValueError
+            slack = float(fields[0])
+            if not math.isfinite(slack):
+                raise ValueError
+        except ValueError:
+            raise CannotRun(f"{path}: line {number} cannot be read: {line[:100]}")
+        slacks.append(slack)
+    return slacks
+
+
+def histogram(arguments):
+    step, upper = arguments.bin, arguments.upper
+    runs = {}
+    for level in arguments.levels:
+        figures = session(arguments.folder, level)
+        slacks = endpoint_slacks(Path(arguments.folder, f"{level}.slacks"))
+        if not slacks:
+            raise CannotRun(f"{level}: no endpoint has a setup slack")
+        if len(slacks) != int(figures["endpoints"]):
+            raise CannotRun(f"{level}: {len(slacks)} slacks listed, the session counted {figures['endpoints']}")
+        if abs(min(slacks) - float(figures["worst_slack"])) > 0.01:
+            raise CannotRun(f"{level}: the worst listed slack {min(slacks):+.3f} ps is not the session's worst "
+                            f"{float(figures['worst_slack']):+.3f} ps")
+        runs[level] = (figures, slacks)
+
+    def bins(start):
+        edges = list(range(start, upper, step)) if start < upper else []
+        return [(low, low + step) for low in edges] + [(max(start, upper), None)]
+
+    def count(slacks, low, high):
+        return sum(1 for slack in slacks if slack >= low and (high is None or slack < high))
+
+    def label(low, high):
+        return f"{low:+d} and above" if high is None else f"{low:+d} to {high:+d}"
+
+    for level, (figures, slacks) in runs.items():
+        start = math.floor(min(slacks) / step) * step
+        lines = [f"{label(low, high)}\t{count(slacks, low, high)}" for low, high in bins(start)]
+        Path(arguments.folder, f"{level}.txt").write_text("\n".join(lines) + "\n")
+
+    start = math.floor(min(min(slacks) for _, slacks in runs.values()) / step) * step
+    rows = [[label(low, high), *(f"{count(slacks, low, high):,}" for _, slacks in runs.values())]
+            for low, high in bins(start)]
+    rows.append(["All", *(f"{len(slacks):,}" for _, slacks in runs.values())])
+    rows.append(["Worst (ps)", *(f"{min(slacks):+.1f}" for _, slacks in runs.values())])
+
+    verdict = "SLACK HISTOGRAM PASS: " + ", ".join(
+        f"{level} {len(slacks):,} endpoints from {min(slacks):+.1f} ps" for level, (_, slacks) in runs.items())
+
+    sources = "; ".join(f"{level} {Path(figures['def']).name} (sha256 {digest(figures['def'])}) with "
+                        f"{Path(figures['spef']).name} (sha256 {digest(figures['spef'])})"
+                        for level, (figures, _) in runs.items())
+    tables = [f"The table counts the endpoints of each level by setup slack at the slow corner, in bins of {step} ps, "
+              "with the functional constraints and the routed parasitics. Each level is timed on its own, the top "
+              "with the tile's abstract and slow timing view, whose pins count among its endpoints.", "",
+              f"Measured on {sources}.", ""]
+    tables += table(["Slack (ps)", *(level.capitalize() for level in runs)], rows)
+    untimed = [f"{figures['untimed_endpoints']} in the {level} ("
+               + ", ".join(figures["untimed_names"].split(", ")[:3])
+               + f"{' and more' if int(figures['untimed_endpoints']) > 3 else ''})"
+               for level, (figures, _) in runs.items() if int(figures["untimed_endpoints"])]
+    if untimed:
+        tables += [f"Endpoints without a timed path are not counted: {', '.join(untimed)}.", ""]
+
+    Path(arguments.folder, "tables.rst").write_text("\n".join(tables) + "\n")
+    body = ["Inputs", "======", "", f"Commit {commit()}, run {datetime.datetime.now().strftime('%Y-%m-%d %H:%M')}.", ""]
+    for level, (figures, _) in runs.items():
+        body += [f"* {level} layout: {fingerprint(figures['def'])}", f"* {level} parasitics: {fingerprint(figures['spef'])}",
+                 f"* {level} constraints: {figures['sdc']}"]
+    body += ["", "Histogram", "=========", ""] + tables
+    finish(arguments.folder, "Endpoint setup slack at the slow corner", verdict, True, body)
+
+
+# ------------------------------------------------------------------------------
 # Command line
 # ------------------------------------------------------------------------------
 
@@ -374,6 +689,19 @@ def main():
     power_parser.add_argument("--limit", type=float, required=True)
     power_parser.add_argument("--least-annotated", type=float, default=0.99)
     power_parser.set_defaults(action=power, check="IDLE POWER")
+
+    split_parser = commands.add_parser("power-split")
+    split_parser.add_argument("folder")
+    split_parser.add_argument("--tiles", type=int, required=True)
+    split_parser.add_argument("--least-annotated", type=float, default=0.99)
+    split_parser.set_defaults(action=power_split, check="POWER SPLIT")
+
+    histogram_parser = commands.add_parser("histogram")
+    histogram_parser.add_argument("folder")
+    histogram_parser.add_argument("--levels", nargs="+", required=True)
+    histogram_parser.add_argument("--bin", type=int, required=True)
+    histogram_parser.add_argument("--upper", type=int, required=True)
+    histogram_parser.set_defaults(action=histogram, check="SLACK HISTOGRAM")
 
     arguments = parser.parse_args()
     try:

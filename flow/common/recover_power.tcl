@@ -8,6 +8,7 @@
 #   recover_setup_guard  setup slack at SS that every path keeps, ps
 #   recover_hold_guard   hold slack that every path keeps, ps
 #   recover_steps        slack above the guard that a cell needs in each pass
+#   recover_batches      interleaved batches of cells in each pass
 #   recover_kept         further instances that keep their cell
 #   recover_barred       cells that no instance is swapped to
 #   recover_reports      folder of the stage's reports
@@ -200,9 +201,26 @@ foreach inst $candidates {
 set frozen [dict create]
 set log    {}
 
+# Cells of one path that go up in the same pass each spend its slack, so a
+# step runs in interleaved batches, each timed after the one before
+set batches [lrepeat $recover_batches {}]
+set index 0
+foreach inst $candidates {
+  set batch [expr {$index % $recover_batches}]
+  lset batches $batch [concat [lindex $batches $batch] [list $inst]]
+  incr index
+}
+
+set passes {}
 foreach step $recover_steps {
+  for {set batch 0} {$batch < $recover_batches} {incr batch} {
+    lappend passes $step $batch
+  }
+}
+
+foreach {step batch} $passes {
   set moved {}
-  foreach inst $candidates {
+  foreach inst [lindex $batches $batch] {
     set name [$inst getName]
     if {[dict exists $frozen $name]} {
       continue
@@ -324,8 +342,8 @@ foreach step $recover_steps {
     }
   }
 
-  set line [format "Recovery: step %5.1f ps, %6d cells moved up, %6d taken back, setup %.2f ps, hold %.2f ps" \
-    $step [llength $moved] $taken_back [worst_slack max] [worst_slack min]]
+  set line [format "Recovery: step %5.1f ps, batch %d, %6d cells moved up, %6d taken back, setup %.2f ps, hold %.2f ps" \
+    $step $batch [llength $moved] $taken_back [worst_slack max] [worst_slack min]]
   puts $line
   lappend log $line
 }

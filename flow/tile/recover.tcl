@@ -14,6 +14,7 @@ set recover_steps        {100 60 40 25 15 8 4 0}
 if {[info exists ::env(RECOVER_STEPS)]} {
   set recover_steps $::env(RECOVER_STEPS)  ;# none, to read the endpoints alone
 }
+set recover_batches      4
 set recover_kept         {}
 set recover_barred       $::env(RECOVER_BARRED)
 set recover_reports      $::env(STAGE_REPORTS)

@@ -479,10 +479,13 @@ detailed_placement
 # period) of their mean arrival. With the spare flops in the east column the
 # tree clocked the output link's registers 63 ps ahead of that mean, so each
 # leaf whose port registers lie early is delayed in front of its buffer until
-# they lie within port_window of the mean. The scan chains' end registers on
-# clk count too: the head of chain 16 lay 35 ps late on release 1.2, so a
-# late port register gets a leaf buffer of its own higher up its tree.
-set port_patterns {vin_* vout_* scan_in* scan_out*}
+# they lie within port_window of the mean. Sign-off counts the scan chains'
+# end registers on clk too: the head of chain 16 lay 35 ps late on release
+# 1.2. Taking them into the delay rounds moved the mean and left the output
+# link 4 ps short of setup, so they join only the check for late registers,
+# each of which gets a leaf buffer of its own higher up its tree.
+set port_patterns {vin_* vout_*}
+set late_patterns {vin_* vout_* scan_in* scan_out*}
 set port_clock    clk
 set port_window   12.0        ;# ps
 set port_rounds   4
@@ -594,6 +597,7 @@ for {set round 0} {$round < $port_rounds} {incr round} {
 # a time while that brings it nearer the mean, never past a clock gate
 set port_climbed 0
 set port_leaf_master [[ord::get_db] findMaster $port_leaf_buffer]
+set port_pins [port_register_pins $late_patterns]
 lassign [port_leaves $port_pins] port_mean leaves
 foreach pin $port_pins {
   set late [expr {[get_property $pin arrival_max_rise] - $port_mean}]
@@ -653,7 +657,7 @@ foreach pin $port_pins {
   set spread [expr {max($spread, abs([get_property $pin arrival_max_rise] - $port_mean))}]
 }
 puts [format "Balance: %d port registers of %s, %d delay buffers, %d leaf buffers, mean %.1f ps, farthest %.1f ps from it" \
-  [llength $port_pins] $port_patterns $port_delays $port_climbed $port_mean $spread]
+  [llength $port_pins] $late_patterns $port_delays $port_climbed $port_mean $spread]
 detailed_placement
 
 # ------------------------------------------------------------------------------

@@ -194,6 +194,29 @@ set start_hold       [worst_slack min]
 set start_violations [violation_count]
 set setup_floor      [expr {min($start_setup, $recover_setup_guard)}]
 set hold_floor       [expr {min($start_hold, $recover_hold_guard)}]
+
+# Every endpoint keeps the guard, or its own slack where that was lower
+set watched_pins   {}
+set watched_floors {}
+foreach pin [all_registers -data_pins] {
+  set slack [get_property $pin slack_max]
+  if {$slack ne "INF"} {
+    lappend watched_pins $pin
+    lappend watched_floors [expr {min($slack, $recover_setup_guard) - 0.01}]
+  }
+}
+
+proc sunk_endpoints {} {
+  global watched_pins watched_floors
+  set sunk {}
+  foreach pin $watched_pins floor $watched_floors {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $floor} {
+      lappend sunk $pin
+    }
+  }
+  return $sunk
+}
 set original [dict create]
 foreach inst $candidates {
   dict set original [$inst getName] [lindex [vt_of [[$inst getMaster] getName]] 1]
@@ -267,15 +290,22 @@ foreach {step batch} $passes {
     set pending $kept
   }
 
-  # A path can still sink a little under the guard through a neighbour that
-  # the cells' own slacks miss: the pass's cells nearest the guard go back,
-  # in a widening band, and the whole pass if that is not enough
-  # First the pass's cells that touch the worst path: on it, loading its
-  # nets, or sharing a clock leaf with its two registers
-  for {set round 0} {$round < 20 && ([worst_slack max] < $setup_floor || [worst_slack min] < $hold_floor)} {incr round} {
-    set side [expr {[worst_slack max] < $setup_floor ? "max" : "min"}]
+  # A path can still sink a little under its floor through a neighbour that
+  # the cells' own slacks miss. First the pass's cells that touch such a path
+  # go back (on it, loading its nets or sharing a clock leaf with its
+  # registers), then those nearest the guard in a widening band, and the
+  # whole pass if that is not enough.
+  for {set round 0} {$round < 20} {incr round} {
+    set sunk [sunk_endpoints]
+    if {[llength $sunk]} {
+      set paths [find_timing_paths -path_delay max -to [lrange $sunk 0 19] -endpoint_path_count 1]
+    } elseif {[worst_slack min] < $hold_floor} {
+      set paths [find_timing_paths -path_delay min -group_path_count 5]
+    } else {
+      break
+    }
     set near [dict create]
-    foreach path [find_timing_paths -path_delay $side -group_path_count 5] {
+    foreach path $paths {
       foreach point [get_property $path points] {
         set cell [get_cells -of_objects [get_property $point pin]]
         foreach net [get_nets -quiet -of_objects [get_pins -of_objects $cell]] {
@@ -304,7 +334,7 @@ foreach {step batch} $passes {
   }
 
   set band 1.0
-  while {[worst_slack max] < $setup_floor || [worst_slack min] < $hold_floor} {
+  while {[llength [sunk_endpoints]] || [worst_slack min] < $hold_floor} {
     if {$band > 64.0} {
       foreach entry $pending {
         lassign $entry inst vt
@@ -355,8 +385,8 @@ foreach {step batch} $passes {
 set end_setup      [worst_slack max]
 set end_hold       [worst_slack min]
 set end_violations [violation_count]
-if {$end_setup < $setup_floor} {
-  error "recovery left setup at $end_setup ps, under its guard of $recover_setup_guard ps"
+if {$end_setup < $setup_floor || [llength [sunk_endpoints]]} {
+  error "recovery left [llength [sunk_endpoints]] endpoints under their floor, setup $end_setup ps against a guard of $recover_setup_guard ps"
 }
 if {$end_hold < $hold_floor} {
   error "recovery left hold at $end_hold ps, under its guard of $recover_hold_guard ps"

@@ -9,6 +9,7 @@ ECO_LOGS    := $(ECO_BUILD)/logs
 ECO_START   := $(BUILD)/top/8_recover
 ECO_DIGEST  := flow/digest/dei_top.digest
 ECO_NETS    := $(ECO_BUILD)/eco_nets.txt
+ECO_REGIONS := $(ECO_BUILD)/eco_regions.txt
 
 # Layout views that every step of the change reads
 ECO_ENV = $(TOP_ENV) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
@@ -73,9 +74,19 @@ $(ECO_BUILD)/8_connect.odb: $(call stamp,eco_connect,$(ECO_BUILD)/nets.tcl $(ECO
 
 eco-bypass-route: $(ECO_BUILD)/8_routed.def
 
+# Held nets with wire where the router leaves violations are routed again
+# with the listed nets, in a second attempt
+ECO_ROUTE = env $(ECO_ENV) ECO_DEF_IN=$(ECO_BUILD)/8_connect.def ECO_NETS=$(ECO_NETS) \
+            ECO_REGIONS=$(ECO_REGIONS) ECO_DEF_OUT=$(ECO_BUILD)/8_routed.def \
+            $(PNR) -log $(ECO_LOGS)/8_routed.log flow/eco/route_nets.tcl > /dev/null
+
 $(ECO_BUILD)/8_routed.def: $(call stamp,eco_route,$(ECO_BUILD)/8_connect.odb flow/eco/route_nets.tcl $(TOP_SCRIPTS))
-	env $(ECO_ENV) ECO_DEF_IN=$(ECO_BUILD)/8_connect.def ECO_NETS=$(ECO_NETS) ECO_DEF_OUT=$@ \
-	    $(PNR) -log $(ECO_LOGS)/8_routed.log flow/eco/route_nets.tcl > /dev/null \
+	rm -f $(ECO_REGIONS)
+	$(ECO_ROUTE) \
+	    || { test -s $(ECO_BUILD)/8_routed_regions.txt \
+	         && mv $(ECO_BUILD)/8_routed_regions.txt $(ECO_REGIONS) \
+	         && echo "ECO route: second attempt with the held nets in $$(wc -l < $(ECO_REGIONS)) regions" \
+	         && $(ECO_ROUTE); } \
 	    || { grep "ECO route" $(ECO_LOGS)/8_routed.log | tail -5; rm -f $@; exit 1; }
 	@grep -h "^ECO route:" $(ECO_LOGS)/8_routed.log | tail -3
 
@@ -113,4 +124,4 @@ $(ECO_BUILD)/views/dei_top_%.lib: $(call stamp,eco_views,$(ECO_BUILD)/8_route.od
 # Only the touched nets' wiring may differ from the start, and M8 and M9 not at all
 eco-bypass-wiring: $(ECO_BUILD)/8_route.odb
 	python3 flow/eco/compare_wiring.py $(ECO_START).def $(ECO_BUILD)/8_route.def \
-	    --allow $(ECO_NETS) --frozen M8 M9 V7 V8 | tee $(ECO_REPORTS)/wiring.rpt
+	    --allow $(ECO_BUILD)/8_routed_listed.txt --frozen M8 M9 V7 V8 | tee $(ECO_REPORTS)/wiring.rpt

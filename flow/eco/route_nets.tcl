@@ -31,7 +31,10 @@ file mkdir [file dirname $stem]
 
 set listed [dict create]
 set file [open $::env(ECO_NETS)]
-foreach line [split [read $file] \n] {
+set text [read $file]
+close $file
+file delete -force ${stem}_regions.txt
+foreach line [split $text \n] {
   set name [string trim $line]
   if {$name eq "" || [string index $name 0] eq "#"} {
     continue
@@ -45,7 +48,6 @@ foreach line [split [read $file] \n] {
   }
   dict set listed $name $net
 }
-close $file
 if {[dict size $listed] == 0} {
   fail "$::env(ECO_NETS) lists no net"
 }
@@ -101,6 +103,61 @@ close $file
 set path_itr   [odb::dbWirePathItr]
 set path       [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
+
+# Where an earlier attempt left violations that the listed wire could not
+# mend, the held nets with wire in those regions (ECO_REGIONS, one box in um
+# a line) are routed again too. All listed nets are written out for the
+# wiring checks.
+set regions {}
+if {[file exists $::env(ECO_REGIONS)]} {
+  set dbu  [$block getDbUnitsPerMicron]
+  set file [open $::env(ECO_REGIONS)]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] == 4} {
+      lappend regions [lmap value $line { expr {int($value * $dbu)} }]
+    }
+  }
+  close $file
+  if {[llength $regions] == 0} {
+    fail "no region in $::env(ECO_REGIONS)"
+  }
+}
+
+proc in_regions {wire regions} {
+  global path_itr path path_shape
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      foreach region $regions {
+        lassign $region x1 y1 x2 y2
+        if {[$shape xMin] <= $x2 && $x1 <= [$shape xMax] && [$shape yMin] <= $y2 && $y1 <= [$shape yMax]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set neighbours 0
+if {[llength $regions]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $listed [$net getName]] || [$net getWire] eq "NULL"
+        || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[in_regions [$net getWire] $regions]} {
+      dict set listed [$net getName] $net
+      incr neighbours
+    }
+  }
+  puts "ECO route: $neighbours held nets with wire in [llength $regions] regions of violations routed again"
+}
+set file [open ${stem}_listed.txt w]
+puts $file [join [dict keys $listed] \n]
+close $file
+
 set held       {}
 set detached   {}
 set open_held  {}
@@ -315,7 +372,23 @@ puts "ECO route: $violations routing violations, [llength $antennas] nets breaki
 if {$open_nets > 0} {
   fail "$open_nets listed nets left open"
 }
+# The listed wire alone could not mend these: each violation's box, grown
+# by 1.5 um, is written out, so that the make rule can route the held nets
+# there again with the listed ones
 if {$violations > 0} {
+  set boxes {}
+  set file [open ${stem}_drc.rpt]
+  foreach line [split [read $file] \n] {
+    if {[regexp {bbox = \(\s*(\S+),\s*(\S+)\) - \(\s*(\S+),\s*(\S+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [format "%.3f %.3f %.3f %.3f" [expr {$x1 - 1.5}] [expr {$y1 - 1.5}] [expr {$x2 + 1.5}] [expr {$y2 + 1.5}]]
+    }
+  }
+  close $file
+  if {[llength $boxes] > 0} {
+    set file [open ${stem}_regions.txt w]
+    puts $file [join [lsort -unique $boxes] \n]
+    close $file
+  }
   fail "$violations routing violations, see ${stem}_drc.rpt"
 }
 if {[llength $antennas] > 0} {
@@ -349,7 +422,7 @@ foreach layer [$tech getLayers] {
 # Compare the session's own result first: a held net that the router changed
 # there would clash with its original wire in the spliced DEF
 set compare [list python3 [file join [file dirname [info script]] compare_wiring.py] \
-               --allow $::env(ECO_NETS) --frozen {*}$frozen --lef $::env(TECH_LEF) --show 100]
+               --allow ${stem}_listed.txt --frozen {*}$frozen --lef $::env(TECH_LEF) --show 100]
 set failed [catch {exec {*}$compare --quiet $::env(ECO_DEF_IN) ${stem}_session.def 2>@1} report]
 puts $report
 if {$failed} {

@@ -142,8 +142,12 @@ stage as committed.
   registers had no match. The proof now renames each spare flop to its
   register's name from ``registers.txt`` before it compares
   (``tools/``, the equivalence step). A copy of the routed netlist with one
-  AND2 in the cone of read data bit 1 changed to an OR2 is found different
-  (``make equiv-bypass-fault``).
+  AND2 of the change, in the cone of read data bit 1, changed to an OR2 is
+  refused but not found different: the proof ends with no answer (exit 2, no
+  register relation found), so it fails without naming the gate. A copy with
+  an AND4 of the base's read multiplexer changed to an OR4 is found
+  different (exit 1). ``make equiv-bypass-fault`` runs both, and expects the
+  first refused with exit 1 or 2 and the second found different.
 * The first full layout of the change passed its sign-off items that had
   run and its equivalence proof, both of which compare with the scan enable
   low, but the scan shift check of the changed top stopped at chain 17: the

@@ -44,6 +44,39 @@ if {$stage eq "routed"} {
 # Copies
 # ------------------------------------------------------------------------------
 
+# Loads of one register's output, counted through the buffers and inverters
+# that repair put on it: gate pins, register data pins and the tiles' pins,
+# not the next register of its scan chain
+proc output_loads {inst} {
+  set loads 0
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SI SE}} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|INV)x} [$master getName]]} {
+        foreach other [[$iterm getInst] getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      } else {
+        incr loads
+      }
+    }
+  }
+  return $loads
+}
+
 set text ""
 foreach {row_stage label side patterns} $rows {
   if {$row_stage ne $stage} {
@@ -58,8 +91,17 @@ foreach {row_stage label side patterns} $rows {
     error "no timed path $side $patterns"
   }
   set slack [get_property [lindex $paths 0] slack]
-  append text [format "%-36s %-4s %5d registers  worst %+8.1f ps  %s\n" $label $side \
-                 [llength $registers] $slack [get_full_name [get_property [lindex $paths 0] endpoint]]]
+  set loads "-"
+  if {$side eq "from"} {
+    set fanouts {}
+    foreach register $registers {
+      lappend fanouts [output_loads [[ord::get_db_block] findInst [get_full_name $register]]]
+    }
+    set fanouts [lsort -integer $fanouts]
+    set loads "[lindex $fanouts 0] to [lindex $fanouts end]"
+  }
+  append text [format "%-36s %-4s %5d registers  loads %-10s  worst %+8.1f ps  %s\n" $label $side \
+                 [llength $registers] $loads $slack [get_full_name [get_property [lindex $paths 0] endpoint]]]
 }
 
 set channel [open $::env(COPY_SLACK_OUT) w]

@@ -481,9 +481,11 @@ detailed_placement
 # leaf whose port registers lie early is delayed in front of its buffer until
 # they lie within port_window of the mean. Sign-off counts the scan chains'
 # end registers on clk too: the head of chain 16 lay 35 ps late on release
-# 1.2. Taking them into the delay rounds moved the mean and left the output
-# link 4 ps short of setup, so they join only the check for late registers,
-# each of which gets a leaf buffer of its own higher up its tree.
+# 1.2. Taken into the delay rounds, they moved the mean so that the first
+# top built that way read 46 ps less setup on its video inputs before the
+# ECO stage's repair, so they join only the check that follows: an
+# early one gets delay buffers of its own, a late one a leaf buffer of its own
+# higher up its tree.
 set port_patterns {vin_* vout_*}
 set late_patterns {vin_* vout_* scan_in* scan_out*}
 set port_clock    clk
@@ -599,6 +601,27 @@ set port_climbed 0
 set port_leaf_master [[ord::get_db] findMaster $port_leaf_buffer]
 set port_pins [port_register_pins $late_patterns]
 lassign [port_leaves $port_pins] port_mean leaves
+
+# An early register of a chain's end gets delay buffers of its own in front
+# of its clock pin, so that the leaf's other registers keep their clock
+set port_delayed 0
+foreach pin $port_pins {
+  set iterm [$block findITerm [get_full_name $pin]]
+  lassign [$iterm getAvgXY] found x y
+  set early [expr {$port_mean - [get_property $pin arrival_max_rise]}]
+  set count 0
+  while {$port_mean - [get_property $pin arrival_max_rise] > $port_window && $count < $port_climb} {
+    insert_in_front $iterm [lindex $delay_masters 0] "clkdelay_register_${port_delayed}" $x $y
+    estimate_parasitics -placement
+    incr port_delayed
+    incr count
+  }
+  if {$count > 0} {
+    puts [format "Balance: %s was %.1f ps early, %d delay buffers, now %.1f ps from the mean" \
+      [get_full_name $pin] $early $count [expr {[get_property $pin arrival_max_rise] - $port_mean}]]
+  }
+}
+
 foreach pin $port_pins {
   set late [expr {[get_property $pin arrival_max_rise] - $port_mean}]
   if {$late <= $port_window} {
@@ -656,8 +679,8 @@ set spread 0.0
 foreach pin $port_pins {
   set spread [expr {max($spread, abs([get_property $pin arrival_max_rise] - $port_mean))}]
 }
-puts [format "Balance: %d port registers of %s, %d delay buffers, %d leaf buffers, mean %.1f ps, farthest %.1f ps from it" \
-  [llength $port_pins] $late_patterns $port_delays $port_climbed $port_mean $spread]
+puts [format "Balance: %d port registers of %s, %d leaf delay buffers, %d register delay buffers, %d leaf buffers, mean %.1f ps, farthest %.1f ps from it" \
+  [llength $port_pins] $late_patterns $port_delays $port_delayed $port_climbed $port_mean $spread]
 detailed_placement
 
 # ------------------------------------------------------------------------------

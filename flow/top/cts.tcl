@@ -397,8 +397,11 @@ detailed_placement
 # its timing view gives as max_clock_tree_path, taken here as the mean of the
 # rise table. Buffers go in front of a tile's pin one at a time, each the one
 # of the delay buffers that brings the tile's registers nearest the gated
-# registers' mean, tried in place and timed before it is kept, and none is
-# kept that would leave the tile further from the mean.
+# registers' mean less tile_lead, tried in place and timed before it is
+# kept, and none is kept that would leave the tile further from it. The
+# tiles' registers are the gated branch's latest sinks, and on the first
+# top of release 1.3 they ended 2.5 ps over its 400 ps at SS, so they are
+# aimed a little ahead of the mean.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set channel [open $::env(TILE_LIB_SS)]
@@ -435,8 +438,10 @@ proc take_out {iterm buffer} {
   odb::dbNet_destroy $net
 }
 
+set tile_target [expr {$target - $tile_lead}]
+
 proc tile_error {pin} {
-  upvar target target tile_insertion tile_insertion
+  upvar tile_target target tile_insertion tile_insertion
   expr {$target - [get_property $pin arrival_max_rise] - $tile_insertion}
 }
 
@@ -467,7 +472,7 @@ foreach iterm $tile_pins {
   }
   estimate_parasitics -placement
   puts [format "Balance: %s delayed by %d buffers (%s), registers at %.1f ps against %.1f ps" \
-    [$inst getName] [llength $kept] [join $kept " "] [expr {$target - [tile_error $pin]}] $target]
+    [$inst getName] [llength $kept] [join $kept " "] [expr {$tile_target - [tile_error $pin]}] $tile_target]
 }
 detailed_placement
 

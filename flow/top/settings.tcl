@@ -114,6 +114,7 @@ set delay_buffer    BUFx2_ASAP7_75t_SL
 set delay_buffers   {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} ;# tiles' balance, by delay
 set max_delay_buffers 32
 set tile_branch_buffer BUFx12f_ASAP7_75t_SL ;# tiles' own clock branches
+set tile_lead          10     ;# ps, tiles' registers ahead of the gated registers' mean
 set tile_branch_span   60     ;# um at most between two of their buffers
 set cts_setup_margin 5        ;# ps
 set cts_hold_margin  5        ;# ps, left for the fast corner's extraction

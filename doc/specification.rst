@@ -491,6 +491,63 @@ every tile input is driven from a register of the top and every tile output
 is registered on arrival, and the weight broadcast passes two register stages
 from the west column with one copy for each pair of tiles.
 
+Power
+=====
+
+Standard-cell power
+-------------------
+
+Standard-cell power is taken at TT from the activity of the testbench's
+sustained run (``test=workload``) on the flat routed netlists of both levels,
+and leakage also at FF. The SRAMs' power comes from typical-only views and is
+given apart as an estimate. The tables below are written by ``make
+measure-power-split`` and give each level's cells by group and threshold
+voltage. The tile's figures are one instance's.
+
+@POWER_TABLES@
+
+Power recovery
+--------------
+
+Each level ends its flow with a recovery stage on the routed extraction. It
+moves registers and combinational cells one threshold voltage up (SLVT to LVT
+to RVT) wherever every path through the cell, through the drivers of its
+inputs and through the registers on its clock leaf keeps a setup guard at SS
+and a hold guard at both corners, and every endpoint keeps the guard or its
+own slack where that was lower, and takes a cell back otherwise. Each step
+runs in four interleaved batches of cells, timed one after another.
+Clock-tree cells and clock gates, port buffers, spares, the top's input
+chains, the top's port cones (the cells between a port and its registers,
+whose budgets the flow's timer counts from another clock arrival than
+sign-off's) and ``dont_touch`` cells keep their cells. A flavour keeps the footprint and the
+pin shapes, so no cell moves and no wire changes. The regular-Vt ``XOR2`` and
+``XNOR2`` cells are never taken, because the regular-Vt FF library has no arc
+from A to Y for them. Cells are not downsized.
+
+The setup guard is the floor that sign-off must keep after recovery (15 ps)
+plus the largest amount by which the flow's read of an endpoint exceeded
+sign-off's on the same layout, over the endpoints within 100 ps of failing at
+sign-off (``flow/measure/guard_band.py``). The table gives the comparison.
+
+======== ============================== ========= ======== ======== =====
+Level    Layout                         Endpoints Median   Largest  Guard
+======== ============================== ========= ======== ======== =====
+dei_tile release 1.2 (tile_route_03)    806       -4.3 ps  +1.9 ps
+dei_tile traced tile (tile_route_04)    633       -4.4 ps  +4.0 ps  20 ps
+dei_top  release 1.2 (top_route_23)     361       -22.1 ps +12.3 ps 30 ps
+dei_tile recovered tile (tile_route_04) 959       -5.1 ps  +4.7 ps
+dei_top  recovered top (top_route_25)   3,877     -7.4 ps  +15.8 ps
+======== ============================== ========= ======== ======== =====
+
+The tile's guard takes the larger of its two readings, 15 + 4.0 ps, rounded up
+to 20 ps, and the top's is 15 + 12.3 ps, rounded up to 30 ps. The last two
+rows were read after recovery, as a check. The tile stays within its guard.
+The top's largest excess after recovery, +15.8 ps, is 0.8 ps over what its
+guard allows for, on an endpoint that sign-off still read at +15.6 ps. The hold guard
+is 6 ps at both levels, the 5 ps that sign-off must keep plus the 0.2 ps by
+which the flow's fast read of the tile exceeded sign-off's, rounded up. A
+cell whose hold slack is under the guard is never moved.
+
 Spare cells
 ===========
 
@@ -507,13 +564,15 @@ A grid point is kept where enough registers lie within half a pitch of it, and
 a cluster is added at the farthest register while any register lies more than
 40 um from a cluster. The top holds one more cluster at the centre of the
 output unit's S word registers, beside the blend. The table gives the grid of
-each level.
+each level and the clusters on the placements of release 1.3. The count
+follows the registers' placement: release 1.2's top kept 64 clusters (1,426
+cells).
 
 ========= ============ ================= ========= ======== =============
 Level     Pitch (um)   Registers a point Clusters  Cells    Cell area
 ========= ============ ================= ========= ======== =============
 dei_tile  20.5 x 23.0  20                15        345      44.4 um2, 0.9%
-dei_top   40.0 x 40.0  30                64        1,426    169.0 um2, 1.2%
+dei_top   40.0 x 40.0  30                62        1,382    163.8 um2, 1.1%
 ========= ============ ================= ========= ======== =============
 
 The kit has no MUX2, and its scan flip-flop has QN alone, so a multiplexer or
@@ -560,7 +619,7 @@ one leaves the chains as they are. Spares are named
 and scripts find them by that pattern. The floorplan check holds their count,
 mix, grid, placement and clock branches.
 
-The base layers of release 1.2 (every instance's master, place, orientation and
+The base layers of release 1.3 (every instance's master, place, orientation and
 status, fill and taps included, with the die and the rows) are kept as digests
 in ``flow/digest/``, written by ``make base-digest`` and checked by ``make
 base-digest-check``.
@@ -568,7 +627,7 @@ base-digest-check``.
 Revision with CTRL.BYPASS
 =========================
 
-The revision adds CTRL bit 1, BYPASS, to release 1.2 as a metal-only change of
+The revision adds CTRL bit 1, BYPASS, to release 1.3 as a metal-only change of
 the routed top. BYPASS is read and written with ENABLE and is cleared by
 ``aresetn`` alone. It is copied at tile start with ``MOTION_TH``, the parity and
 the tile number, and the output unit takes the copy when the tile is handed to
@@ -598,4 +657,4 @@ earliest in the cycle of ``out_start``, so the copy still holds the finishing
 tile's bit at that edge. The read data of ``CTRL`` and ``ID`` change in bits 0
 and 1, and the 16 weight bits of the S word are ORed with ``bypass_q`` at the
 blend. The change is made by ``make eco-bypass`` on the routed top of release
-1.2, and its RTL, model, bench and cases are patches in ``eco/bypass/``.
+1.3, and its RTL, model, bench and cases are patches in ``eco/bypass/``.

@@ -24,20 +24,21 @@ set macro_orient     {dei_tile {R0 MX} fakeram* {R0 MY MX R180}}
 # No standard cell within the halo of a macro
 set keepout          {dei_tile 0.5 fakeram* 0.5}
 
-# Spare cells: clusters and cells as placed, their share of the cell area,
+# Spare cells: clusters and cells as placed on release 1.3's placement (62,
+# where release 1.2's placement kept 64 grid points), their share of the cell area,
 # the farthest register from a cluster, and the flops of each cluster by
 # clock branch. Clusters within 60 um of the control unit hold aclk flops.
-set spare_clusters     64
-set spare_cell_count   1426
+set spare_clusters     62
+set spare_cell_count   1382
 set spare_share        {0.8 1.5}
 set spare_reach        40.0
 set spare_chained      1
 set spare_masters {
-  SDFHx1_ASAP7_75t_R   133  TIELOx1_ASAP7_75t_R   64  HB1xp67_ASAP7_75t_R  126
-  NAND2x1_ASAP7_75t_SL 128  NOR2x1_ASAP7_75t_SL  130  AND2x2_ASAP7_75t_SL  130
-  OR2x2_ASAP7_75t_SL   142  AO22x1_ASAP7_75t_SL   63  AOI22x1_ASAP7_75t_SL 128
-  OAI22x1_ASAP7_75t_SL  63  XOR2x1_ASAP7_75t_SL   63  INVx1_ASAP7_75t_SL   126
-  INVx2_ASAP7_75t_SL     2  BUFx2_ASAP7_75t_SL    63  BUFx4_ASAP7_75t_SL    65
+  SDFHx1_ASAP7_75t_R   129  TIELOx1_ASAP7_75t_R   62  HB1xp67_ASAP7_75t_R  122
+  NAND2x1_ASAP7_75t_SL 124  NOR2x1_ASAP7_75t_SL  126  AND2x2_ASAP7_75t_SL  126
+  OR2x2_ASAP7_75t_SL   138  AO22x1_ASAP7_75t_SL   61  AOI22x1_ASAP7_75t_SL 124
+  OAI22x1_ASAP7_75t_SL  61  XOR2x1_ASAP7_75t_SL   61  INVx1_ASAP7_75t_SL   122
+  INVx2_ASAP7_75t_SL     2  BUFx2_ASAP7_75t_SL    61  BUFx4_ASAP7_75t_SL    63
 }
 set spare_branch_rules {
   default {gclk 1 clk 1}

@@ -23,25 +23,26 @@ that count. The testbench's latency is unchanged at 31 cycles for H1 and
 stage. The 45 spare flip-flops, whose D inputs are tied low, fall in none.
 
 The table gives the worst setup slack of each stage. It is the output of
-``make tile-stage-slack`` on the tile of run tile_route_03, the tile of
-release 1.2 with its spare cells, in the build of the release clone. The
-flow's extraction reads the tile's worst setup 5.8 ps lower than the
-sign-off does (+9.5 ps against +15.3 ps in run signoff_tile_10).
+``make tile-stage-slack`` on the recovered tile of release 1.3 (run
+tile_route_04). The power recovery moves cells to a higher threshold voltage
+until the paths it touches reach its 20 ps guard on this read, so most
+stages end at that guard. The flow's extraction reads the tile's worst
+setup 3.6 ps lower than sign-off does (+20.0 ps against +23.6 ps).
 
 ====== ============================================ ========== ==========
 Cycle  Stage                                        Registers  Slack (ps)
 ====== ============================================ ========== ==========
-3      tile input register, weight slot selected    940        +65.4
-4      eight 8 x 8 products                         512        +9.5
-5      column sum                                   76         +21.8
-6      column sum held                              76         +505.3
-7      accumulate and requantizer capture           256        +66.5
-8      partial products of the scale multiply       384        +11.7
-9      partial products summed                      192        +23.7
-10     shift and clamp to 10 bits                   128        +17.6
-11     round half up, ReLU and saturate             36         +157.0
-12     tile output register                         33         +95.7
-slots  weight slot load                             4,688      +89.3
+3      tile input register, weight slot selected    940        +59.5
+4      eight 8 x 8 products                         512        +20.0
+5      column sum                                   76         +20.0
+6      column sum held                              76         +511.1
+7      accumulate and requantizer capture           256        +20.2
+8      partial products of the scale multiply       384        +20.0
+9      partial products summed                      192        +20.1
+10     shift and clamp to 10 bits                   128        +20.6
+11     round half up, ReLU and saturate             36         +22.7
+12     tile output register                         33         +77.9
+slots  weight slot load                             4,688      +82.0
 ====== ============================================ ========== ==========
 
 Cycle 6 holds the column sum for a cycle. The pipeline from the last read to
@@ -51,12 +52,11 @@ and the logic after the read fills 13 stages at this clock. The spare stage
 stands after the column sum so that the route from each column's adder tree
 to its accumulator has a cycle of its own. In the routed tile the
 accumulators lie beside their columns, so the stage is a register-to-register
-hop with almost the whole period to spare. Moving part of the adder tree
-into it would lift cycle 5 (+21.8 ps) but not the tightest stages, cycle 4
-(+9.5 ps) and cycle 8 (+11.7 ps), so the stages were left as they are. In
-release 1.1, without spares, those two stages had +29.8 ps and +20.4 ps
-(run tile_route_02); the spare clusters take sites among the columns, and
-the cause of the loss at cycle 4 was not traced further.
+hop with almost the whole period to spare. Before the recovery the tile's
+worst stage read +36.1 ps on the same read (sign-off +40.8 ps), and release
+1.2's cycle 4 read +9.5 ps, a loss that run closure_trace_01 traced to the
+repair's finishing step.
+
 
 Register copies
 ===============
@@ -64,9 +64,8 @@ Register copies
 The top's registers that were copied because placed timing showed a late
 path out of them are listed, with their fanout and worst slack before and
 after, in the top-level register copies (``flow/top/duplicates.rst``). The
-slacks after come from the final placement and the routed layout of release
-1.2, run top_route_23 (``make top-copy-slack``, in the build of the release
-clone).
+fanouts and slacks after come from the final placement and the recovered
+routed layout of release 1.3, run top_route_26 (``make top-copy-slack``).
 
 The tile's tap, clear and requantize controls reach all 32 multiply
 accumulates, so they are copied by design in the RTL, and no copy was added
@@ -83,8 +82,8 @@ tile ``activation``                 4, one for each column           8
 requantizer shift                   2 a column, one for each half    under 32
 =================================== ================================ ============
 
-Their worst setup slacks are those of cycles 3 (the tap selects, +65.4 ps),
-7 (clear and capture, +66.5 ps) and 10 (shift, +17.6 ps) in the table of the
+Their worst setup slacks are those of cycles 3 (the tap selects, +59.5 ps),
+7 (clear and capture, +20.2 ps) and 10 (shift, +20.6 ps) in the table of the
 tile's stages.
 
 Idle power

@@ -504,7 +504,76 @@ given apart as an estimate. The tables below are written by ``make
 measure-power-split`` and give each level's cells by group and threshold
 voltage. The tile's figures are one instance's.
 
-@POWER_TABLES@
+The table gives each level's standard-cell power in mW on the layouts of
+release 1.3 (runs tile_route_04 and top_route_26). Leakage, internal and
+switching power are those of full load, and the idle column is the idle
+run's total.
+
+================  =======  =======  ========  =========  =========  ======  ==========  ==========
+Level             Cells    Leakage  Internal  Switching  Full load  Idle    Leakage FF  Leakage SS
+================  =======  =======  ========  =========  =========  ======  ==========  ==========
+Top cells         101,476  0.3573   39.647    14.989     54.994     10.643  0.2285      2.3255
+Tiles, all eight  217,088  0.4521   57.940    30.173     88.564     0.560   0.2841      3.1640
+Tile, one         27,136   0.0565   7.242     3.772      11.071     0.070   0.0355      0.3955
+Whole block       318,564  0.8094   97.587    45.162     143.559    11.203  0.5126      5.4895
+================  =======  =======  ========  =========  =========  ======  ==========  ==========
+
+The table splits each level into groups: the clock tree (buffers, inverters
+and clock gates on a clock net, the root gate among them), registers, port
+buffers (buffers on a net of the level's ports), the spare cells and the
+other combinational cells.
+
+================  =============  =======  =======  ========  =========  =========  =====  ==========  ==========
+Level             Group          Cells    Leakage  Internal  Switching  Full load  Idle   Leakage FF  Leakage SS
+================  =============  =======  =======  ========  =========  =========  =====  ==========  ==========
+Top cells         clock tree     885      0.0290   7.292     11.342     18.663     4.733  0.0187      0.1751
+Top cells         registers      18,379   0.0260   30.285    0.442      30.753     5.440  0.0173      0.1878
+Top cells         port buffers   388      0.0056   0.007     0.006      0.018      0.006  0.0035      0.0361
+Top cells         spares         1,382    0.0117   0.209     0.000      0.220      0.119  0.0075      0.0709
+Top cells         combinational  80,442   0.2851   1.855     3.200      5.340      0.345  0.1815      1.8556
+Tiles, all eight  clock tree     2,912    0.1469   5.525     11.254     16.926     0.167  0.0895      0.9881
+Tiles, all eight  registers      58,568   0.1224   41.494    4.663      46.280     0.131  0.0790      0.8707
+Tiles, all eight  port buffers   3,568    0.0033   0.152     0.297      0.453      0.004  0.0020      0.0262
+Tiles, all eight  spares         2,760    0.0221   0.588     0.000      0.610      0.022  0.0141      0.1343
+Tiles, all eight  combinational  149,280  0.1574   10.181    13.958     24.296     0.235  0.0995      1.1447
+Tile, one         clock tree     364      0.0184   0.691     1.407      2.116      0.021  0.0112      0.1235
+Tile, one         registers      7,321    0.0153   5.187     0.583      5.785      0.016  0.0099      0.1088
+Tile, one         port buffers   446      0.0004   0.019     0.037      0.057      0.001  0.0002      0.0033
+Tile, one         spares         345      0.0028   0.073     0.000      0.076      0.003  0.0018      0.0168
+Tile, one         combinational  18,660   0.0197   1.273     1.745      3.037      0.029  0.0124      0.1431
+Whole block       clock tree     3,797    0.1759   12.817    22.596     35.589     4.900  0.1082      1.1631
+Whole block       registers      76,947   0.1484   71.779    5.105      77.032     5.571  0.0963      1.0585
+Whole block       port buffers   3,956    0.0089   0.159     0.303      0.470      0.011  0.0055      0.0623
+Whole block       spares         4,142    0.0338   0.797     0.000      0.830      0.141  0.0216      0.2053
+Whole block       combinational  229,722  0.4425   12.035    17.159     29.636     0.580  0.2810      3.0003
+================  =============  =======  =======  ========  =========  =========  =====  ==========  ==========
+
+The table splits each level by threshold voltage.
+
+================  =======  =======  =======  ========  =========  =========  =====  ==========  ==========
+Level             Flavour  Cells    Leakage  Internal  Switching  Full load  Idle   Leakage FF  Leakage SS
+================  =======  =======  =======  ========  =========  =========  =====  ==========  ==========
+Top cells         SLVT     14,113   0.3288   8.745     11.787     20.861     5.259  0.2116      1.9936
+Top cells         LVT      8,279    0.0155   1.043     0.378      1.437      0.208  0.0083      0.1520
+Top cells         RVT      79,084   0.0131   29.859    2.824      32.697     5.175  0.0086      0.1799
+Tiles, all eight  SLVT     22,288   0.3830   13.327    13.328     27.039     0.463  0.2420      2.4000
+Tiles, all eight  LVT      37,384   0.0439   14.375    4.800      19.219     0.065  0.0241      0.4175
+Tiles, all eight  RVT      157,416  0.0252   30.237    12.045     42.307     0.031  0.0180      0.3465
+Tile, one         SLVT     2,786    0.0479   1.666     1.666      3.380      0.058  0.0302      0.3000
+Tile, one         LVT      4,673    0.0055   1.797     0.600      2.402      0.008  0.0030      0.0522
+Tile, one         RVT      19,677   0.0031   3.780     1.506      5.288      0.004  0.0023      0.0433
+Whole block       SLVT     36,401   0.7118   22.072    25.115     47.899     5.723  0.4536      4.3936
+Whole block       LVT      45,663   0.0593   15.418    5.178      20.655     0.274  0.0324      0.5694
+Whole block       RVT      236,500  0.0382   60.097    14.869     75.004     5.206  0.0266      0.5265
+================  =======  =======  =======  ========  =========  =========  =====  ==========  ==========
+
+The table gives the SRAMs' power from their typical-only views, an estimate.
+
+=====  ======  =======  ========  =========  =========  ======
+Level  Macros  Leakage  Internal  Switching  Full load  Idle
+=====  ======  =======  ========  =========  =========  ======
+Top    30      3.8670   109.145   0.200      113.213    18.408
+=====  ======  =======  ========  =========  =========  ======
 
 Power recovery
 --------------

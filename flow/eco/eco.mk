@@ -19,7 +19,7 @@ ECO_ENV = $(TOP_ENV) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$
 .PHONY: eco-bypass-gds eco-bypass-views eco-bypass-wiring eco-bypass-start-faults
 
 # Spares that the change takes into use, for the floorplan check of its layout
-ECO_SPARES := 40
+ECO_SPARES := 42
 
 eco-bypass: eco-bypass-layout eco-bypass-wiring equiv-bypass
 

@@ -37,16 +37,16 @@ dei_top_bypass,bench_idle_to_ns,6284.08
 dei_top_bypass,bench_load_from_ns,6793.57
 dei_top_bypass,bench_load_to_ns,17794.4
 dei_top_bypass,bench_tile_cycles,4956
-dei_top_bypass,cell_area_um2,14832.9
+dei_top_bypass,cell_area_um2,15109.1
 dei_top_bypass,core_area_um2,150443
 dei_top_bypass,die_area_um2,152226
 dei_top_bypass,excepted_endpoints,8
 dei_top_bypass,exceptions,12
-dei_top_bypass,hold_slack_ns,0.005191
+dei_top_bypass,hold_slack_ns,0.005019
 dei_top_bypass,max_delays_ns,2.22
 dei_top_bypass,period_ns,0.74
-dei_top_bypass,power_mw,360.333
-dei_top_bypass,setup_slack_ns,0.034928
-dei_top_bypass,synth_cells,52203
-dei_top_bypass,timed_endpoints,85717
-dei_top_bypass,wire_length_um,1.49456e+06
+dei_top_bypass,power_mw,362.477
+dei_top_bypass,setup_slack_ns,0.009746
+dei_top_bypass,synth_cells,52104
+dei_top_bypass,timed_endpoints,85709
+dei_top_bypass,wire_length_um,1.52844e+06

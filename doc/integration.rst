@@ -17,24 +17,26 @@ The clock, reset, AXI4-Lite, interrupt and test pins lie on the north edge.
 Signals route on M2 to M7 over the whole block, tiles included, and M8 and M9
 carry power only.
 
-These notes describe release 1.2, commit 405619f, and its revision with
+These notes describe release 1.3, prepared on commit 9159d20 and not yet declared, and its revision with
 CTRL.BYPASS (section 8). Each figure below is given with the run that
-produced it. The layout of release 1.2 is that of run top_route_23, the
-routed top after its ECO stage, with the tile of run tile_route_03. A clean
-clone of the commit, built from an empty build folder, passed the release
-sign-off of both levels and of the revision (runs signoff_tile_11,
-signoff_top_12 and signoff_top_bypass_02), and its hand-off views were
-written and checked in the same clone.
+produced it. The layout of release 1.3 is that of run top_route_26, the
+routed top after its power recovery, with the tile of run tile_route_04. Its
+layouts passed the record sign-off of both levels and of the revision (runs
+signoff_tile_12, signoff_top_13 and signoff_top_bypass_03) and, in a clean
+clone, the release sign-off of the tile (run signoff_tile_13). The release
+runs of the top and the revision and the hand-off of these layouts were not
+made yet, so the views described below are those of release 1.2's
+hand-off where a figure of the views is given.
 
-Release 1.2 has the ports, outline, pin edges and layers, clocks,
-constraints and RTL of release 1.1 (commit ee00d5d, top of run top_route_22,
-tile of run tile_route_02), which is kept, as is release 1.0 (commit
-4a3db8e). Its base layers differ in two ways. Both levels hold spare cells
-in fixed clusters, 345 in each tile and 1,426 in the top, for changes made
-on the metal layers alone (the specification, section Spare cells). The top's
-clock-tree stage delays the leaves whose ``vin`` and ``vout`` port registers
-are clocked early, so that those registers lie within the port skew that the
-budgets allow.
+Release 1.3 has the ports, outline, pin edges and layers, clocks,
+constraints and RTL of releases 1.2 and 1.1 (commits 405619f and ee00d5d),
+which are kept, as is release 1.0 (commit 4a3db8e). Its layouts are built
+again: the tile's repairs keep their slack and each level ends with a power
+recovery that moves cells to a higher threshold voltage, so more of the
+cells are regular-Vt, and the top's clock tree balances the scan chains'
+end registers and aims the tiles 10 ps ahead of the gated registers. Both
+levels hold spare cells in fixed clusters, 345 in each tile and 1,382 in the
+top (the specification, section Spare cells).
 
 Clocks
 ======
@@ -299,8 +301,8 @@ with their arrivals at that corner. Input checks equal the flow's. Output
 checks lose the clock reconvergence credit that the flow's check takes between
 the launching register and the reference, so they are pessimistic by up to
 about 50 ps at SS on the top (51.3 ps at SS, 37.3 ps at TT and 25.9 ps at FF
-in the hand-off of release 1.2, made in the release clone on the layout of
-run top_route_23, and 11.2 ps on the tile).
+in the hand-off of release 1.2, on the layout of run top_route_23, and
+11.2 ps on the tile; release 1.3 was not handed off yet).
 Each file states its largest credit. A file enters the hand-off only after a
 second session has timed the routed level on it and matched the flow's port
 slacks, the inputs equal and the outputs within the credit.
@@ -317,8 +319,8 @@ of the base. ``make handoff-check`` checks both sets.
 Revision with CTRL.BYPASS
 =========================
 
-The revision is release 1.2's top with one change of function, made on its
-routed layout in metal only (run bypass_eco_01). CTRL bit 1, BYPASS, sends a
+The revision is release 1.3's top with one change of function, made on its
+routed layout in metal only (run bypass_eco_02). CTRL bit 1, BYPASS, sends a
 tile with the blend's weight taken as 0, so that its luma is the fallback's
 FY and its chroma is unchanged, and ``ID`` reads 0x44454932. The interface
 specification (section Revision with CTRL.BYPASS) gives the register, its
@@ -326,38 +328,35 @@ resets and the requests that meet.
 
 For the SoC the revision is the base with other views. Its ports, pins, pin
 order, outline, LEF pins, layers, clocks, budgets and constraints are those
-of release 1.2, and its base layers are release 1.2's, cell for cell: the
+of release 1.3, and its base layers are release 1.3's, cell for cell: the
 sign-off of the revision checks the ports, pins, outline and base layers
-against release 1.2's routed top and V7 to M9 unchanged, and no cell added,
-removed, moved or resized. The change joins 40 spare cells, among them three
+against release 1.3's routed top and V7 to M9 unchanged, and no cell added,
+removed, moved or resized. The change joins 42 spare cells, among them three
 spare flip-flops on the ``aclk``, gated and free ``clk`` branches, and
-routes 96 nets again below V7; no other net's wiring changes. The block's
-tile count, latency and ``tile_cycles`` do not change.
+routes 200 nets again below V7: its 100 nets and 100 held nets around a
+place where its first routing attempt left violations. No other net's wiring
+changes. The block's tile count, latency and ``tile_cycles`` do not change.
 
 The table gives the revision's figures beside the base's, each with its
 run.
 
-=================================== ====================== ====================== ================
-Figure                              Release 1.2            Revision               Runs
-=================================== ====================== ====================== ================
-Setup at SS, hold at FF             +35.3 ps, +5.2 ps      +34.9 ps, +5.2 ps      signoff_top_12,
-                                                                                  signoff_top_bypass_02
-Port skew at SS                     35.3 ps                36.8 ps                the same
-Flat setup at SS, hold at FF        +9.7 ps, +5.3 ps       +9.7 ps, +5.3 ps       own checks
-Insertion, clk, aclk, gated branch  431.1, 408.1, 368.9 ps 433.2, 408.2, 371.0 ps own checks
-Full-load power at TT               360.3 mW               360.3 mW               signoff_top_12,
-                                                                                  signoff_top_bypass_02
-Idle over full-load power           7.6% (10.67 mW)        7.6% (10.71 mW)        own checks
-Static drop, VDD and VSS            1.91%, 2.17%           1.91%, 2.17%           the same
-Routed wire                         1.493 m                1.495 m                the same
-Spare cells in use                  0 of 1,426             40 of 1,426            own checks
-=================================== ====================== ====================== ================
+================================== ====================== ====================== =====================================
+Figure                             Release 1.3            Revision               Runs
+================================== ====================== ====================== =====================================
+Setup at SS, hold at FF            +9.8 ps, +5.0 ps       +9.7 ps, +5.0 ps       signoff_top_13, signoff_top_bypass_03
+Port skew at SS                    19.7 ps                20.6 ps                the same
+Flat setup at SS, hold at FF       +9.5 ps, +5.1 ps       +9.0 ps, +5.1 ps       own checks
+Insertion, clk, aclk, gated branch 457.4, 446.2, 394.8 ps 457.6, 446.9, 394.8 ps own checks
+Full-load power at TT              362.5 mW               362.5 mW               signoff_top_13, signoff_top_bypass_03
+Idle over full-load power          7.8% (11.20 mW)        7.8% (11.24 mW)        own checks
+Static drop, VDD and VSS           1.91%, 2.17%           1.91%, 2.17%           the same
+Spare cells in use                 0 of 1,382             42 of 1,382            own checks
+================================== ====================== ====================== =====================================
 
-The own checks are those that ``make signoff`` ran in the same call as the
-sign-off runs, on the base and on the revision. The revision's insertion at
-the latest ``clk`` sink is 2.1 ps longer and its port skew 1.5 ps larger,
-within 0.2 ps of the 37 ps that sign-off allows, while no clock net's wiring
-changed (``make eco-bypass-wiring``); the cause was not traced.
+The own checks are those that ran beside the sign-off runs, on the base and
+on the revision. The revision's insertion at the latest ``clk`` sink is
+0.2 ps longer than the base's: its new wires add coupling capacitance to
+the clock trunks that they pass (run closure_trace_01, section 2).
 
 Limitations
 ===========

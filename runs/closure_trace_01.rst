@@ -172,8 +172,10 @@ The worst register is one of the three that got delay buffers, 22.2 ps late
 where the placement's estimate put it 0.5 ps from the mean: the routed
 buffers delay more than the estimate. Run top_route_26, the layout of the
 release, differs from top_route_25 only in its tiles' balance (below) and
-reads @BASE_PORT@. The climb of a late register was not
-exercised on this layout, since none lay late. @REVISION_PORT@
+reads 19.7 ps at SS at sign-off (run signoff_top_13), 17.3 ps under the
+limit. The climb of a late register was not
+exercised on this layout, since none lay late.
+The revision's port skew on the new base is given in run bypass_eco_02.
 
 4 The rebuilt top
 =================
@@ -209,7 +211,32 @@ The table gives the figures of release 1.2 and of the layouts after the
 trace, before and after the power recovery. Setup is at SS and hold at FF
 from sign-off, port skew and insertion at SS.
 
-@TRACE_TABLE@
+==================================== ================= ================= =================
+Figure                               Release 1.2       1.3, before       1.3, after
+                                                       recovery          recovery
+==================================== ================= ================= =================
+Tile setup, hold (sign-off)          +15.3, +5.6 ps    +40.8, +5.2 ps    +23.6, +5.2 ps
+Tile cells SLVT, LVT, RVT            2,746, 7,482,     4,464, 6,208,     2,786, 4,673,
+                                     16,851            16,464            19,677
+Tile SLVT share                      10.1%             16.5%             10.3%
+Top setup, hold (sign-off)           +35.3, +5.2 ps    +9.8 ps at most   +9.8, +5.0 ps
+Top's own SLVT cells                 14,928            16,768            14,113
+SLVT share, all cells                11.6%             16.5%             11.4%
+Port skew at SS, base                35.3 ps           not read          19.7 ps
+Port skew at SS, revision            36.8 ps                             20.6 ps
+Insertion clk, aclk, gated branch    431.1, 408.1,                       457.4, 446.2,
+                                     368.9 ps                            394.8 ps
+Revision insertion clk               433.2 ps                            457.6 ps
+Flat setup, hold                     +9.7, +5.3 ps     +9.5, +5.1 ps     +9.5, +5.1 ps
+==================================== ================= ================= =================
+
+Release 1.2's figures are those of its release (runs signoff_tile_11,
+signoff_top_12, signoff_top_bypass_02). The tile before recovery is trial D
+above, read by sign-off's slack check. The top was not signed off before
+its recovery: its worst path after holds no cell that the recovery moved,
+so it read the same before. The figures after recovery are those of the record sign-off (runs
+signoff_tile_12, signoff_top_13, signoff_top_bypass_03) and of the own
+checks that ran beside it.
 
 6 Not done
 ==========

@@ -61,3 +61,18 @@ signoff_top_bypass_01,dei_top_bypass,signoff,34.9,0.0,5.2,,,0,94160,62.6,100737,
 signoff_tile_11,dei_tile,signoff,15.3,0.0,5.6,,,0,4966,74.7,27079,"release sign-off (make signoff SIGNOFF_FLAGS=--release) in a clean clone of commit 405619f built from an empty build folder; SIGNOFF PASS with the lock and record checks, mutants 28 of 30 and 18 of 20 with the top's bench alone; tile DEF matched the committed digest; release 1.2"
 signoff_top_12,dei_top,signoff,35.3,0.0,5.2,,96,0,94160,62.6,100737,"release sign-off in the same call and clone; SIGNOFF PASS with the lock and record checks, mutants 29 of 30 and 20 of 20; every own check passed (flat timing +9.7 / +5.3 ps, insertion clk 431.1, aclk 408.1, gated branch 368.9 ps, idle power 7.6%, SLVT 11.6%); DEF matched the committed digest; make handoff and make handoff-check passed (port timing within 1.35 ps of the flat design); release 1.2"
 signoff_top_bypass_02,dei_top_bypass,signoff,34.9,0.0,5.2,,,0,94160,62.6,100737,"release sign-off of the CTRL.BYPASS revision in the same call and clone; SIGNOFF PASS with the lock and record checks, frozen items and goals met, 96 nets rerouted, mutants 27 of 30 and 19 of 20 with its twelve own runs; own checks on the revision passed; its hand-off check passed (port timing within 1.36 ps); revision of release 1.2"
+tile_trial_a,dei_tile,route,19.0,0.0,5.1,,,0,5012,75,27166,"closure_trace_01 trial A: setup repair's finishing step left out at placement, clock tree and routing; sign-off slack check +28.1 / +5.1 ps, SLVT 20.4%; not kept"
+tile_trial_b,dei_tile,route,16.7,0.0,5.1,,,0,5007,75,27111,"closure_trace_01 trial B: finishing step left out at placement and routing only; SLVT 13.0%; not signed off; not kept"
+tile_trial_c,dei_tile,route,20.3,0.0,5.8,,,0,5002,75,27076,"closure_trace_01 trial C: finishing step left out at routing only; sign-off slack check +25.2 / +5.7 ps, SLVT 10.1%; not kept"
+tile_trial_e,dei_tile,route,25.9,0.0,5.9,,,0,5009,75,27118,"closure_trace_01 trial E: as A with a 15 ps clock-tree repair margin; sign-off slack check +32.9 / +5.7 ps, SLVT 21.1%; not kept"
+tile_route_04,dei_tile,recover,20.0,0.0,5.4,,,0,5006,75,27136,"trial D kept: finishing step left out at every stage, routing repair aimed at 20 ps (route +36.1 ps, sign-off slack check +40.8 / +5.2 ps, SLVT 16.5%); recovery to a 20 ps guard moved 3,999 cells up; sign-off slack check +23.6 / +5.2 ps; tile of release 1.3"
+top_route_24,dei_top,recover,-1.2,0.0,5.3,,,0,,63,,"first top on the traced tile: scan chain ends in the port delay rounds, port cones not kept from recovery; 13,684 cells moved up; sign-off slack check failed setup -3.7 ps at SS from vout_tready behind hold buffers that recovery had moved up; not kept"
+top_route_25,dei_top,recover,8.6,0.0,5.7,,54,0,94444,63,,"delay rounds on the video ports, chain ends checked alone (3 early ones delayed), port cones kept; sign-off slack +12.4 / +5.7 ps, port skew 22.2 ps; insertion check failed, gated branch 402.5 ps against 400; not kept"
+top_route_26,dei_top,recover,6.8,0.0,5.1,,62,0,94436,63,101514,"as 25 with the tiles aimed 10 ps ahead of the gated mean; gated branch 394.8 ps; recovery moved 4,065 cells up; top of release 1.3"
+bypass_eco_02,dei_top_bypass,eco,7.4,,4.8,,,0,94436,63,101514,"CTRL.BYPASS made again on top_route_26 from 42 spares, 100 nets; first routing left 7 violations at spare_c47_ao22_1, second attempt routed 100 held nets in 6 regions again with no violation"
+signoff_tile_12,dei_tile,signoff,23.6,0.0,5.2,,,0,4977,74.8,27136,"record sign-off (make signoff SIGNOFF_FLAGS=--record) of tile_route_04 in this project's build; SIGNOFF PASS, mutants 30 of 30 and 20 of 20"
+signoff_top_13,dei_top,signoff,9.8,0.0,5.0,,62,0,15109,62.8,101476,"record sign-off of top_route_26 in the same call; SIGNOFF PASS, port skew 19.7 ps, IR 1.91% and 2.17%, 362.5 mW; own checks of the same call failed the floorplan check on the spare counts of release 1.2, since corrected"
+signoff_top_bypass_03,dei_top_bypass,signoff,9.7,0.0,5.0,,,0,15109,62.8,101476,"record sign-off of bypass_eco_02 in the same call; SIGNOFF PASS, frozen items and goals held, port skew 20.6 ps"
+signoff_tile_13,dei_tile,signoff,23.6,0.0,5.2,,,0,4977,74.8,27136,"release sign-off in a clean clone of 607540c built from an empty build folder (layouts equal to this build's); SIGNOFF PASS with the lock and record checks, mutants 28 of 30 and 18 of 20 (top bench alone)"
+signoff_top_14,dei_top,signoff,,,,,,,,,,"release sign-off in the same clean clone at 9159d20; stopped unfinished at the session's landing time, lock through power had passed"
+signoff_top_bypass_04,dei_top_bypass,signoff,,,,,,,,,,"release sign-off of the revision in the same clone at 9159d20; stopped unfinished at the session's landing time, lock through power had passed"

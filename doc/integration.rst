@@ -99,7 +99,8 @@ kit's scan flip-flops have none. Both clocks must therefore run while a reset
 is asserted, and a reset is seen only when the pin is low at a rising edge of
 its clock. A reset pulse should span at least two rising edges of its clock,
 so that one of them samples it cleanly. The ports answer a reset at the latest
-from the third rising edge of their clock after the pin falls.
+from the third rising edge of their clock after the pin falls (``vout_tlast``
+and ``vout_tuser`` from the fourth).
 
 Either reset can be applied alone, and the two can be released in either
 order. The table gives what each does alone, as the specification (section

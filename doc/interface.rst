@@ -109,8 +109,9 @@ chroma high. A tile is 192 beats in raster order, 12 beats a row, beat b of
 row oy holding columns 4b to 4b + 3. ``vout_tuser[0]`` marks the first beat,
 ``vout_tuser[12:1]`` carries the tile number on every beat of the tile, and
 ``vout_tlast`` marks beat 191. Data and flags are held while ``vout_tvalid`` is
-high and ``vout_tready`` low. While the core is in reset, ``vout_tvalid``,
-``vout_tlast`` and ``vout_tuser`` are low.
+high and ``vout_tready`` low. While the core is in reset, ``vout_tvalid`` is
+low, and ``vout_tlast`` and ``vout_tuser`` are low from one ``clk`` cycle
+later.
 
 AXI4-Lite control
 =================
@@ -118,15 +119,18 @@ AXI4-Lite control
 The slave takes one write and one read at a time. A write completes when both
 its address and its data have arrived, in either order. Responses are OKAY
 (0) or SLVERR (2). A write with ``axil_wstrb`` other than all ones answers
-SLVERR and changes nothing.
+SLVERR and changes nothing, on a read-only register too. ``axil_bvalid`` rises
+at the ``aclk`` edge after the later of a write's address and data handshakes
+(later for a held weight write), and ``axil_rvalid`` at the ``aclk`` edge after
+the read's address handshake.
 
 Register map
 ------------
 
 The table lists the registers at their byte offsets. Unlisted and unaligned
-offsets, and offsets from 0x3000 up, read zero and answer SLVERR. A write to a
-read-only register answers OKAY and changes nothing. Bits that the table does
-not list read zero and ignore writes.
+offsets, and offsets from 0x3000 up, read zero, and reads and writes there
+answer SLVERR. A write to a read-only register answers OKAY and changes
+nothing. Bits that the table does not list read zero and ignore writes.
 
 ======== ============== ===== ============ ================================================
 Offset   Name           Type  Reset        Bits
@@ -151,15 +155,21 @@ Layers L are numbered E1 = 0, DN = 1, H1 = 2, D1 = 3 and HEAD = 4.
 Every write into the WEIGHT0 or WEIGHT1 window, lanes 0 to 2 included, is a
 weight write for the rules of section 5. A 128-bit memory word is written as
 four 32-bit lanes, lane q at offset 4q and bits 32q + 31 to 32q. Lanes 0 to 2
-are held in a staging register, and the write of lane 3 writes the whole
-word. The core takes the word while no tile is in flight. Reads of the memory
-windows return zero with OKAY.
+are held in a staging register, and the write of lane 3 writes the whole word.
+One staging register serves both windows and every word. It keeps its lanes
+after a word and through ``aresetn``, and the address of the lane-3 write
+selects the memory and the word. The core takes the word while no tile is in
+flight. Reads of the memory windows return zero with OKAY.
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both
-set. A tile ends in the ``aclk`` cycle in which ``TILE_COUNT`` takes it.
-``TILE_COUNT`` and ``DROP_COUNT`` wrap from 65,535 to 0. ``STATUS`` is a copy of
-the core's state, sampled on ``aclk``, and lags the core by one to two
-``aclk`` cycles. Reads have no side effects.
+set. A write takes effect, and ``irq`` with it, at the ``aclk`` edge after the
+later of its address and data handshakes, or later for a held weight write. A
+read returns the registers as they stand before the ``aclk`` edge after its
+address handshake, which is the edge that captures it. A tile ends in the
+``aclk`` cycle in which ``TILE_COUNT`` takes it. ``TILE_COUNT`` and
+``DROP_COUNT`` wrap from 65,535 to 0. ``STATUS`` is a copy of the core's
+state, sampled on ``aclk``, and lags the core by one to two ``aclk`` cycles.
+Reads have no side effects.
 
 Requests that meet
 ==================
@@ -232,9 +242,9 @@ Video and engine
 ----------------
 
 The block holds two window buffers, which are filled, processed and freed in
-the order in which the windows arrive. A buffer is freed when the last output
-beat of its tile has been accepted. The table gives how windows meet the
-engine and the output.
+the order in which the windows arrive. A buffer is freed at the second ``clk``
+edge after the last output beat of its tile has been accepted. The table gives
+how windows meet the engine and the output.
 
 .. list-table::
    :header-rows: 1
@@ -264,8 +274,13 @@ Interrupt and counters
 ----------------------
 
 Events reach the ``aclk`` domain as counts, and each event sets its bit of
-``IRQ_STATUS`` and steps its counter at the same ``aclk`` edge. The table gives
-how events meet reads and writes.
+``IRQ_STATUS`` and steps its counter at the same ``aclk`` edge. A tile end
+reaches ``TILE_COUNT`` and ``IRQ_STATUS`` at the latest at the third ``clk``
+edge after the edge that accepts its last output beat. A dropped window
+reaches ``DROP_COUNT`` and ``IRQ_STATUS`` at the latest at the fourth ``clk``
+edge after the edge that accepts the beat that drops it, and the second window
+that a beat with both ``vin_tuser[0]`` and ``vin_tlast`` drops at the latest
+at the fifth. The table gives how events meet reads and writes.
 
 .. list-table::
    :header-rows: 1
@@ -288,8 +303,11 @@ Resets
 ------
 
 Every port answers a reset at the latest from the third rising edge of its
-clock after its reset pin falls, because the pin passes a two-stage
-synchronizer. What each reset does alone is given in the specification
+clock after its reset pin falls (``vout_tlast`` and ``vout_tuser`` from the
+fourth), because the pin passes a two-stage synchronizer. ``axil_awready``,
+``axil_wready`` and ``axil_arready`` are high after the third ``aclk`` edge
+after ``aresetn`` rises, and ``vin_tready`` after the fourth ``clk`` edge after
+``rst_n`` rises. What each reset does alone is given in the specification
 (section Resets). The table gives how a reset of one domain meets the
 requests of the other.
 
@@ -391,7 +409,8 @@ The table gives how writes of ``CTRL`` and the resets meet the tiles.
    * - Write of CTRL.BYPASS while a tile is in flight
      - Accepted. The tile in flight keeps its copy, and the next tile to start
        takes the new value. This holds also when the next window waits and its
-       tile starts in the cycle in which the previous tile's output begins.
+       tile starts as the output unit starts the previous tile (specification,
+       section Tile sequence, step 2).
    * - Write of CTRL.BYPASS as a tile starts
      - The order is free. The tile takes the old or the new value for all of
        its beats, and the tile after it takes the new value.

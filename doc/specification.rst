@@ -169,7 +169,7 @@ every processing element: the weight of lane i in array column j is bits
 columns 2 and 3.
 
 Within a layer, slot m = (pass x G + g) x T + t lies at address
-WEIGHT_BASE + m. Column j of pass p computes output channel
+(WEIGHT_BASE + m) mod 256. Column j of pass p computes output channel
 o = p x ``COLUMNS`` + j. Columns whose channel is beyond the layer's output
 channels compute values that are discarded.
 
@@ -189,7 +189,7 @@ shift n (0 to 31):
 3. If RELU is set and v < 0, v = 0.
 4. If bit o of SAT4 is set, v is limited to 0 to 15, else to -128 to 127.
 
-HEAD's channel 1 (w) is the channel that SAT4 marks.
+HEAD's SAT4 bit 1 must be set, because the blend takes w as its four low bits.
 
 Blend
 -----
@@ -309,7 +309,11 @@ A tile passes through these steps.
 1. The video input receiver fills a free window buffer and marks it full.
 2. The sequencer starts a tile when a buffer is full, ``CTRL.ENABLE`` is set,
    no weight write is pending and set A is free. It copies the layer table,
-   ``MOTION_TH``, the parity and the tile number.
+   ``MOTION_TH``, the parity and the tile number. A tile starts at the third
+   ``clk`` edge after its window's last beat is accepted, or at the second
+   while the previous tile's output is still leaving. If its window waits, it
+   starts in the cycle in which the output unit starts the previous tile, 20 or
+   22 ``clk`` cycles before that tile's first ``vout_tvalid``.
 3. The feature unit writes F0 to set A, up to four bands a cycle.
 4. E1 starts once the output unit has released set S. E1, DN, H1, D1 and HEAD
    follow, each after the previous layer's last write and its own weight

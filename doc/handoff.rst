@@ -4,9 +4,9 @@ Casiquiare-DEI hand-off tables
 
 .. sectnum::
 
-The tables below hold figures of the layouts of release 1.2, the tile of run
-tile_route_03 and the top of run top_route_23, on which both levels passed
-their release sign-off (runs signoff_tile_11 and signoff_top_12). The
+The tables below hold figures of the layouts of release 1.3, the tile of run
+tile_route_04 and the top of run top_route_26, on which both levels passed
+their release sign-off (runs signoff_tile_14 and signoff_top_15). The
 revision with CTRL.BYPASS leaves the tile and the register copies as they
 are; its own figures are in the integration notes, section Revision with
 CTRL.BYPASS.
@@ -92,8 +92,8 @@ Idle power
 The idle power is the standard cells' power in the testbench's idle run over
 that in its sustained run, both with the clock running at the root. It is
 measured by ``make measure-power`` at the typical corner on the routed
-netlists of run top_route_23, the tile's eight times, in the build of the
-release clone of release 1.2. Both windows come from
+netlists of run top_route_26, the tile's eight times, in the build of the
+release clone of release 1.3. Both windows come from
 runs of the testbench on those netlists, with every cell as its Liberty
 function and no delays, so every pin takes its own run's activity.
 
@@ -102,9 +102,9 @@ The table gives the figures in mW.
 ============== ========= ============ =========
 Run            Top cells Eight tiles  Total
 ============== ========= ============ =========
-idle           10.17     0.51         10.67
-workload       53.95     87.19        141.14
-Idle / load    18.8%     0.6%         7.6%
+idle           10.64     0.56         11.20
+workload       54.99     88.56        143.56
+Idle / load    19.4%     0.6%         7.8%
 ============== ========= ============ =========
 
 The ratio is within the 15% of the specification. The SRAM macros are left

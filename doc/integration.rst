@@ -17,16 +17,14 @@ The clock, reset, AXI4-Lite, interrupt and test pins lie on the north edge.
 Signals route on M2 to M7 over the whole block, tiles included, and M8 and M9
 carry power only.
 
-These notes describe release 1.3, prepared on commit 9159d20 and not yet declared, and its revision with
+These notes describe release 1.3, commit 374cabe, and its revision with
 CTRL.BYPASS (section 8). Each figure below is given with the run that
 produced it. The layout of release 1.3 is that of run top_route_26, the
-routed top after its power recovery, with the tile of run tile_route_04. Its
-layouts passed the record sign-off of both levels and of the revision (runs
-signoff_tile_12, signoff_top_13 and signoff_top_bypass_03) and, in a clean
-clone, the release sign-off of the tile (run signoff_tile_13). The release
-runs of the top and the revision and the hand-off of these layouts were not
-made yet, so the views described below are those of release 1.2's
-hand-off where a figure of the views is given.
+routed top after its power recovery, with the tile of run tile_route_04. In
+a clean clone built from an empty build folder, both levels and the
+revision passed their release sign-off (runs signoff_tile_14, signoff_top_15
+and signoff_top_bypass_05), and the hand-off views described below were
+written and checked.
 
 Release 1.3 has the ports, outline, pin edges and layers, clocks,
 constraints and RTL of releases 1.2 and 1.1 (commits 405619f and ee00d5d),
@@ -49,7 +47,7 @@ one ``clk`` period and have no synchronizer.
 
 The SoC balances its clock tree against the block's clock pins. The insertion
 from a pin to the registers, through the top's tree and a tile's tree, belongs
-to the block. The table gives it for run top_route_23, as measured by
+to the block. The table gives it for run top_route_26, as measured by
 ``make measure-insertion`` on the routed netlists and parasitics of the top
 and the tile in the build of the release clone. The figures are
 late arrivals of the rising edge with the constraints' derates.
@@ -58,16 +56,15 @@ Registers and SRAM clock pins are both counted as sinks.
 ================================ ========= ======== ========= ======== ========
 Clock                            SS latest SS mean  FF latest FF mean  SS limit
 ================================ ========= ======== ========= ======== ========
-``clk``, 76,974 sinks            431.1 ps  388.0 ps 285.2 ps  247.2 ps 650 ps
-``aclk``, 496 sinks              408.1 ps  406.1 ps 254.7 ps  253.1 ps 765 ps
-Gated branch, from the root gate 368.9 ps           251.4 ps           400 ps
-Latest register in a tile        409.8 ps           263.1 ps
+``clk``, 76,970 sinks            457.4 ps  435.8 ps 300.8 ps  276.9 ps 650 ps
+``aclk``, 496 sinks              446.2 ps  445.1 ps 273.7 ps  272.7 ps 765 ps
+Gated branch, from the root gate 394.8 ps           267.0 ps           400 ps
+Latest register in a tile        456.6 ps           291.9 ps
 ================================ ========= ======== ========= ======== ========
 
 The sinks count the spare flip-flops, which are clocked. The latest ``clk``
-sink is a write data register of the weight path's first SRAM, in the top,
-at both corners. The latest register inside a tile is in tile 1 at SS and in
-tile 4 at FF.
+sink is a register of band 4's bank (``merge_data[6]``), in the top, at both
+corners. The latest register inside a tile is in tile 6 at both corners.
 
 The next table gives the skew at the crossing registers in the same run. The
 skew is the capture register's clock latency less the launch register's, over
@@ -76,10 +73,10 @@ the register paths from one clock to the other.
 ====== =========== ================ ================= ========== =========
 Corner Crossing    Launch registers Capture registers Least skew Most skew
 ====== =========== ================ ================= ========== =========
-SS     clk to aclk 6                41                -14.9 ps   +22.6 ps
-SS     aclk to clk 140              516               -46.8 ps   +26.6 ps
-FF     clk to aclk 6                41                -21.4 ps   -7.6 ps
-FF     aclk to clk 140              516               -23.8 ps   +33.3 ps
+SS     clk to aclk 7                41                +27.3 ps   +39.1 ps
+SS     aclk to clk 142              516               -40.0 ps   +7.7 ps
+FF     clk to aclk 7                41                +4.5 ps    +9.8 ps
+FF     aclk to clk 139              516               -12.2 ps   +21.1 ps
 ====== =========== ================ ================= ========== =========
 
 The constraints take the two clocks as aligned at the pins. If ``aclk``
@@ -181,17 +178,17 @@ pins and the top's cells, and a tile takes 0.5% (3.5 mV), from its M6 pins to
 its cells. The drop in the SoC up to its bumps is outside this budget.
 
 The table gives the power and drop figures with the run of each. Run
-signoff_top_12 is the release sign-off of the layout of run top_route_23, and
-run signoff_tile_11 that of the tile of run tile_route_03.
+signoff_top_15 is the release sign-off of the layout of run top_route_26, and
+run signoff_tile_14 that of the tile of run tile_route_04.
 
 =========================================== =============== ===============
 Figure                                      Value           Run
 =========================================== =============== ===============
-Full-load power at TT (``test=workload``)   360.3 mW        signoff_top_12
-Eight tiles within it, 9.309 mW each        74.5 mW         signoff_tile_11
-Current in each rail at full load, at 0.7 V 515 mA          signoff_top_12
-Static drop at the top, VDD and VSS         1.91% and 2.17% signoff_top_12
-Static drop in a tile, VDD and VSS          0.11% and 0.09% signoff_tile_11
+Full-load power at TT (``test=workload``)   362.5 mW        signoff_top_15
+Eight tiles within it, 9.456 mW each        75.6 mW         signoff_tile_14
+Current in each rail at full load, at 0.7 V 518 mA          signoff_top_15
+Static drop at the top, VDD and VSS         1.91% and 2.17% signoff_top_15
+Static drop in a tile, VDD and VSS          0.09% and 0.08% signoff_tile_14
 =========================================== =============== ===============
 
 The rail current is the full-load power divided by the TT supply. The SRAMs
@@ -199,9 +196,9 @@ count in power and drop with the internal power of their Liberty views, to
 which the sign-off adds a fixed figure for each macro from its limits
 (``signoff/dei_top.limits.toml``). It is 4 mW for each 256 x 64 and
 128 x 64 macro and 7 mW for each 256 x 128 macro, 138 mW for the 30. With the clock
-running and no work, the standard cells draw 7.6% of their full-load power
-(10.67 of 141.14 mW at TT, from gate-level activity of the routed netlists
-of run top_route_23, ``make measure-power`` in the build of the release
+running and no work, the standard cells draw 7.8% of their full-load power
+(11.20 of 143.56 mW at TT, from gate-level activity of the routed netlists
+of run top_route_26, ``make measure-power`` in the build of the release
 clone).
 
 M8 and M9 carry straps of 2 um for each rail at a pitch of 6.48 um over the
@@ -236,27 +233,27 @@ run through the tiles, two a tile, and chains 16 to 18 through the top. Chain
 c runs from ``scan_in[c]`` to ``scan_out[c]``, and all test pins lie on the
 north edge.
 
-The table gives the chains as traced on the routed netlist of run top_route_23
+The table gives the chains as traced on the routed netlist of run top_route_26
 by the scan shift check in the build of the release clone
 (``tb/scan/scan_chains.py trace``). ASAP7's scan flip-flop has only an
 inverting output, so a chain of odd length inverts its data. The chains
-count the spare flip-flops, 45 in each tile and 133 in the top (65 on the
-free ``clk`` tree, 64 on the gated tree and 4 on ``aclk``).
+count the spare flip-flops, 45 in each tile and 129 in the top (63 on the
+free ``clk`` tree, 62 on the gated tree and 4 on ``aclk``).
 
 ========== =========================== ===== ========== =======
 Chain c    Path                        Clock Flip-flops Inverts
 ========== =========================== ===== ========== =======
 0, 2 to 14 chain 0 of tile c / 2       clk   3,683      yes
 1, 3 to 15 chain 1 of tile (c - 1) / 2 clk   3,683      yes
-16         top                         clk   8,996      no
-17         top                         clk   9,020      no
+16         top                         clk   8,998      no
+17         top                         clk   9,014      no
 18         top                         aclk  496        no
 ========== =========================== ===== ========== =======
 
 In shift the tester drives ``scan_mode`` and ``scan_en`` high, and ``clk`` and
 ``aclk`` in phase at 100 MHz. ``scan_mode`` holds both synchronized resets
 inactive and opens all clock gates, whatever the reset pins do. The longest
-chain takes 9,020 cycles (90.2 us) to load. In shift all ports but the clocks
+chain takes 9,014 cycles (90.1 us) to load. In shift all ports but the clocks
 and resets have 30% of the 10 ns period (3,000 ps) outside the block, with the
 drivers and loads of section 4.
 
@@ -301,9 +298,9 @@ Its header names the sources with their checksums and the reference registers
 with their arrivals at that corner. Input checks equal the flow's. Output
 checks lose the clock reconvergence credit that the flow's check takes between
 the launching register and the reference, so they are pessimistic by up to
-about 50 ps at SS on the top (51.3 ps at SS, 37.3 ps at TT and 25.9 ps at FF
-in the hand-off of release 1.2, on the layout of run top_route_23, and
-11.2 ps on the tile; release 1.3 was not handed off yet).
+about 50 ps at SS on the top (50.1 ps at SS, 33.5 ps at TT and 31.8 ps at FF
+in the hand-off of release 1.3, on the layout of run top_route_26, and up to
+17.5 ps on the tile).
 Each file states its largest credit. A file enters the hand-off only after a
 second session has timed the routed level on it and matched the flow's port
 slacks, the inputs equal and the outputs within the credit.
@@ -344,11 +341,11 @@ run.
 ================================== ====================== ====================== =====================================
 Figure                             Release 1.3            Revision               Runs
 ================================== ====================== ====================== =====================================
-Setup at SS, hold at FF            +9.8 ps, +5.0 ps       +9.7 ps, +5.0 ps       signoff_top_13, signoff_top_bypass_03
+Setup at SS, hold at FF            +9.8 ps, +5.0 ps       +9.7 ps, +5.0 ps       signoff_top_15, signoff_top_bypass_05
 Port skew at SS                    19.7 ps                20.6 ps                the same
 Flat setup at SS, hold at FF       +9.5 ps, +5.1 ps       +9.0 ps, +5.1 ps       own checks
 Insertion, clk, aclk, gated branch 457.4, 446.2, 394.8 ps 457.6, 446.9, 394.8 ps own checks
-Full-load power at TT              362.5 mW               362.5 mW               signoff_top_13, signoff_top_bypass_03
+Full-load power at TT              362.5 mW               362.5 mW               signoff_top_15, signoff_top_bypass_05
 Idle over full-load power          7.8% (11.20 mW)        7.8% (11.24 mW)        own checks
 Static drop, VDD and VSS           1.91%, 2.17%           1.91%, 2.17%           the same
 Spare cells in use                 0 of 1,382             42 of 1,382            own checks
@@ -373,8 +370,8 @@ The views and figures above have the limits below.
   no electromigration limit is judged.
 * The kit has no antenna rules, and no antenna check was made.
 * DRC is judged on a sample of the die's windows as sign-off draws them,
-  314 of 1,568 in run signoff_top_12, and 314 of 1,568 of the revision
-  in run signoff_top_bypass_02. Markers of rules that the kit's stock blocks
+  314 of 1,568 in run signoff_top_15, and 314 of 1,568 of the revision
+  in run signoff_top_bypass_05. Markers of rules that the kit's stock blocks
   also break are not judged.
 * The kit has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, no device was extracted, and the tiles were traced to their
@@ -382,23 +379,22 @@ The views and figures above have the limits below.
 * One set of RC rules serves the slow and the fast corner.
 * Only the shift mode is constrained. A capture cycle is timed by no mode,
   and no test patterns or fault coverage are given. The shift simulation
-  passed on the routed netlists of run top_route_23, of the revision and of
+  passed on the routed netlists of run top_route_26, of the revision and of
   the tile, in the build of the release clone.
 * Flat timing (``make measure-timing`` in the build of the release clone,
-  on the layout of run top_route_23) places the port budgets against the
-  top's own registers,
-  as the top's sign-off and views do, and holds the clock gates' test
+  on the layout of run top_route_26) places the port budgets against the
+  top's own registers, as the top's sign-off and views do, and holds the clock gates' test
   enables low in the shift mode so that every register is clocked. The
   gates' enable checks in the shift mode are therefore not judged flat. Its
-  worst figures are +9.7 ps of setup at SS and +5.3 ps of hold at FF, and
-  +40.2 ps of setup and +34.1 ps of hold on the paths across the tiles'
-  edges. The worst setup path lies inside a tile, from an activation
-  register to a product register, as in the tile's own flow extraction
-  (+9.5 ps, against +15.3 ps in the tile's sign-off, run signoff_tile_10).
+  worst figures are +9.5 ps of setup at SS and +5.1 ps of hold at FF, and
+  +35.5 ps of setup and +39.3 ps of hold on the paths across the tiles'
+  edges. The worst setup path is the top's own, from
+  ``u_engine.out_bank_delay[2][1]`` into ``u_vout.s_word_q[49]``, on the
+  paths from the gated tree into the blend's S word that also bound the
+  top's sign-off (+9.8 ps, run signoff_top_15).
 * The hand-off and its checks ran in the clone of the release sign-off (runs
-  signoff_tile_11, signoff_top_12 and signoff_top_bypass_02), on the layouts
-  of runs top_route_23 and tile_route_03 and of the revision. The port
-  timing of the top's SS view lay within 1.35 ps of the flat design
-  at the 30 sampled ports for the base, and within 1.36 ps for the revision,
-  and the LEF
-  pins equal the GDS at both levels.
+  signoff_tile_14, signoff_top_15 and signoff_top_bypass_05), on the layouts
+  of runs top_route_26 and tile_route_04 and of the revision. The port
+  timing of the top's SS view lay within 1.69 ps of the flat design at the
+  30 sampled ports for the base and for the revision, and the LEF pins equal
+  the GDS at both levels.

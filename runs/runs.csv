@@ -76,3 +76,6 @@ signoff_top_bypass_03,dei_top_bypass,signoff,9.7,0.0,5.0,,,0,15109,62.8,101476,"
 signoff_tile_13,dei_tile,signoff,23.6,0.0,5.2,,,0,4977,74.8,27136,"release sign-off in a clean clone of 607540c built from an empty build folder (layouts equal to this build's); SIGNOFF PASS with the lock and record checks, mutants 28 of 30 and 18 of 20 (top bench alone)"
 signoff_top_14,dei_top,signoff,,,,,,,,,,"release sign-off in the same clean clone at 9159d20; stopped unfinished at the session's landing time, lock through power had passed"
 signoff_top_bypass_04,dei_top_bypass,signoff,,,,,,,,,,"release sign-off of the revision in the same clone at 9159d20; stopped unfinished at the session's landing time, lock through power had passed"
+signoff_tile_14,dei_tile,signoff,23.6,0.0,5.2,,,0,4977,74.8,27136,"release sign-off (make signoff SIGNOFF_FLAGS=--release) in a clean clone of commit 374cabe built from an empty build folder; SIGNOFF PASS with the lock and record checks, mutants 28 of 30 and 18 of 20 with the top's bench alone; tile DEF matched the committed digest; release 1.3"
+signoff_top_15,dei_top,signoff,9.8,0.0,5.0,,62,0,15109,62.8,101476,"release sign-off in the same call and clone; SIGNOFF PASS with the lock and record checks, mutants 29 of 30 and 20 of 20; every own check passed (flat timing +9.5 / +5.1 ps, insertion clk 457.4, aclk 446.2, gated branch 394.8 ps, idle power 7.8%, SLVT 11.4%); DEF matched the committed digest; make handoff and make handoff-check passed (port timing within 1.69 ps of the flat design); release 1.3"
+signoff_top_bypass_05,dei_top_bypass,signoff,9.7,0.0,5.0,,,0,15109,62.8,101476,"release sign-off of the CTRL.BYPASS revision in the same call and clone; SIGNOFF PASS with the lock and record checks, frozen items and goals met (sign-off counts 175 nets rerouted), mutants 29 of 30 and 20 of 20 with its twelve own runs; own checks on the revision passed; its hand-off check passed (port timing within 1.69 ps); revision of release 1.3"

@@ -310,10 +310,11 @@ A tile passes through these steps.
 2. The sequencer starts a tile when a buffer is full, ``CTRL.ENABLE`` is set,
    no weight write is pending and set A is free. It copies the layer table,
    ``MOTION_TH``, the parity and the tile number. A tile starts at the third
-   ``clk`` edge after its window's last beat is accepted, or at the second
-   while the previous tile's output is still leaving. If its window waits, it
-   starts in the cycle in which the output unit starts the previous tile, 20 or
-   22 ``clk`` cycles before that tile's first ``vout_tvalid``.
+   ``clk`` edge after its window's last beat is accepted. If the previous
+   tile's last output beat is accepted no earlier than that beat, the tile
+   starts at the second edge instead, or in the cycle in which the output unit
+   starts the previous tile, 20 or 22 ``clk`` cycles before that tile's first
+   ``vout_tvalid``, if that is later.
 3. The feature unit writes F0 to set A, up to four bands a cycle.
 4. E1 starts once the output unit has released set S. E1, DN, H1, D1 and HEAD
    follow, each after the previous layer's last write and its own weight
